@@ -33,11 +33,11 @@ ci: lock function unit-tests layout check-targets early equiv
 lock:
 	signoff run $(CONFIG) --only lock --out $(SIGNOFF_OUT)/lock
 
-# Bench, design rules and mutants on the RTL; open items stand in
+# Bench, design rules, coverage and mutants on the RTL; open items stand in
 # signoff/pending with their figures.
 .PHONY: function
 function:
-	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # Constraints against the limits, on the placed database.
 .PHONY: early
