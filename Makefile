@@ -17,6 +17,8 @@ JOBS        ?= 4
 include tools/tools.mk
 include flow/flow.mk
 include tools/sim.mk
+include tools/gate_sim.mk
+include tools/bist_gate.mk
 include model/murphi/model.mk
 
 .DEFAULT_GOAL := ci
@@ -49,7 +51,7 @@ early: $(BUILD_DIR)/placed.def
 # ----------------------------------------------------------------------------
 
 .PHONY: unit-tests
-unit-tests: unit-ports unit-alloc unit-engine unit-bist
+unit-tests: unit-ports unit-alloc unit-engine unit-bist reset-x-rtl
 
 # ----------------------------------------------------------------------------
 # Sign-off of the whole chip, outside continuous integration

@@ -132,5 +132,6 @@ specification, section 10.2.
 In scan mode the eight chains enter at ``cmd_data[7:0]`` and leave at
 ``res_data[7:0]``, shifting on ``core_clk`` at 25 MHz while ``scan_en`` is high.
 The inputs need the bus pin timing against ``core_clk``, and the outputs are
-valid 12 ns after its edge. The layout flow writes the chain lengths and their
+valid 12 ns after its edge. The tester holds ``rst_n`` high and ``spi_cs_n``
+low while it shifts. The layout flow writes the chain lengths and their
 order to ``scan_chains.txt`` in its build folder.

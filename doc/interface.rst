@@ -548,3 +548,8 @@ reset synchronizers pass ``rst_n`` through. Eight chains shift while
 ``scan_en`` is high: chain i enters at ``cmd_data[i]`` and leaves at
 ``res_data[i]``. The chains are of near-equal length, and their lengths and
 order are written by the layout flow.
+
+During shift and capture ``rst_n`` must be high and ``spi_cs_n`` low. The SPI
+bit counter and shift register are cleared by ``spi_cs_n`` directly, in scan
+mode as well, so with ``spi_cs_n`` high the chain that holds them shifts
+nothing.

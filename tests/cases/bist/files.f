@@ -9,6 +9,7 @@ rtl/bist_ctrl.sv
 rtl/bist_collar.sv
 rtl/mbist.sv
 tests/cases/bist/faulty_sram_pkg.sv
+tests/cases/bist/fault_plan_pkg.sv
 tests/cases/bist/faulty_sram_array.sv
 tests/cases/bist/faulty_sram_check.sv
 tests/cases/bist/faulty_sram_1p.sv

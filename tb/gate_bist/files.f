@@ -1,0 +1,18 @@
+// ============================================================================
+// files.f
+// Testbench and SRAM models of the chip self-test simulation
+// ============================================================================
+rtl/kilsyth_pkg.sv
+tests/cases/bist/faulty_sram_pkg.sv
+tests/cases/bist/fault_plan_pkg.sv
+tests/cases/bist/faulty_sram_array.sv
+tests/cases/bist/faulty_sram_check.sv
+tests/cases/bist/faulty_sram_1p.sv
+tests/cases/bist/faulty_sram_2p.sv
+tb/gate_bist/gate_bist_pkg.sv
+tb/gate_bist/gate_sram_1p.sv
+tb/gate_bist/RM_IHPSG13_1P_256x64_c2_bm_bist.sv
+tb/gate_bist/RM_IHPSG13_1P_256x16_c2_bm_bist.sv
+tb/gate_bist/RM_IHPSG13_2P_256x32_c2_bm_bist.sv
+tb/gate_bist/gate_bist_tb.sv
+tb/kit_pads.v
