@@ -57,6 +57,48 @@ unit-tests: unit-ports unit-alloc unit-engine unit-bist reset-x-rtl
 # Sign-off of the whole chip, outside continuous integration
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff
-signoff: route
+# The command judges the routed chip in every mode. The project's own checks
+# follow it whatever its verdict: the scan flush, the four-state reset and the
+# self-test with injected faults on the routed netlist, the floorplan and scan
+# targets, and the current density of the grid from the run's own currents.
+.PHONY: signoff signoff-run own-checks
+signoff: route layout
+	$(MAKE) --no-print-directory -k signoff-run own-checks
+
+signoff-run:
 	signoff run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/kilsyth
+
+own-checks: scan-shift reset-x bist-gate check-targets check-current
+
+# ----------------------------------------------------------------------------
+# Current density of the grid
+# ----------------------------------------------------------------------------
+
+KIT_LEF_DIR  = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+SRAM_LEF_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+GRID_LEFS    = $(KIT_LEF_DIR)/sg13g2_tech.lef $(KIT_LEF_DIR)/sg13g2_stdcell.lef \
+               $(KIT_LEF_DIR)/sg13g2_io.lef $(KIT_LEF_DIR)/bondpad_70x70.lef \
+               $(foreach macro,$(MACROS),$(SRAM_LEF_DIR)/$(macro).lef)
+CURRENT_FAULTS = "over limit: VDD Metal1" "over limit: VDD TopVia1" "no shape" \
+                 "no via" "no limit" "unparsed" "cannot read"
+
+# The currents are those of the last whole sign-off run, which read the same
+# final.def.
+.PHONY: check-current check-current-broken
+check-current: check-current-broken
+	$(PYTHON) $(PROJECT_DIR)/scripts/check_current_density.py \
+	  --def $(BUILD_DIR)/final.def --lef $(GRID_LEFS) \
+	  --ir $(SIGNOFF_OUT)/kilsyth/ir --net VDD --net VSS
+
+# The broken case must fail, and with each of its faults.
+check-current-broken:
+	@mkdir -p $(BUILD_DIR)
+	@cases=$(PROJECT_DIR)/tests/cases/current; \
+	if $(PYTHON) $(PROJECT_DIR)/scripts/check_current_density.py \
+	     --def $$cases/broken.def --lef $(KIT_LEF_DIR)/sg13g2_tech.lef \
+	     --ir $$cases --net VDD --net VSS > $(BUILD_DIR)/current_broken.log 2>&1; then \
+	  cat $(BUILD_DIR)/current_broken.log; echo "The broken case passed the current check"; exit 1; fi; \
+	cat $(BUILD_DIR)/current_broken.log; \
+	for fault in $(CURRENT_FAULTS); do \
+	  grep -q "ERROR $$fault" $(BUILD_DIR)/current_broken.log \
+	    || { echo "The broken case did not fail on $$fault"; exit 1; }; done
