@@ -1265,10 +1265,8 @@ module kilsyth_tb;
   // Pages are taken so that the top map word ends up with a 13-page free run
   // between used pages. That word is the last one a scan reads, and a stale
   // copy of its run must never reach the run cache.
-  task automatic stale_cache_fill();
-    localparam longint BASE = 7_000_000;
+  task automatic free_top_run(longint base);
     bcm_command command;
-    bcm_command fills[$];
     bit [15:0] free_now;
     int lower;
 
@@ -1276,20 +1274,36 @@ module kilsyth_tb;
     spi_read(REG_FREE_PAGES, free_now);
     lower = free_now - 16;
     for (int k = 0; k < 4; k++) begin
-      settled_read(BASE + k * 2000, k < 3 ? 1020 : lower - 3 * 1020, command);
+      settled_read(base + k * 2000, k < 3 ? 1020 : lower - 3 * 1020, command);
       bench.expect_kind(command, READ_FILL, "fill of the lower map");
     end
-    settled_read(BASE + 8000, 1, command);
+    settled_read(base + 8000, 1, command);
     bench.expect_kind(command, READ_FILL, "fill below the top run");
-    settled_read(BASE + 10_000, 14, command);
+    settled_read(base + 10_000, 14, command);
     bench.expect_kind(command, READ_FILL, "fill of the top run");
-    settled_read(BASE + 12_000, 1, command);
+    settled_read(base + 12_000, 1, command);
     bench.expect_kind(command, READ_FILL, "fill above the top run");
     expect_register(REG_FREE_PAGES, 16'd0, "pool used up before the cuts");
 
     // Head cut inside the top word
-    settled_write(BASE + 10_001, 20, command);
+    settled_write(base + 10_001, 20, command);
     bench.expect_kind(command, WRITE_THROUGH, "head cut of the top run");
+  endtask
+
+  task automatic free_whole_pool(string why);
+    set_register(REG_RECLAIM_PAGES, 8191);
+    core_cycles(20_000);
+    wait_quiet();
+    expect_register(REG_FREE_PAGES, 16'd4096, why);
+    set_register(REG_RECLAIM_PAGES, 0);
+    model.settle_settings();
+  endtask
+
+  task automatic stale_cache_fill();
+    localparam longint BASE = 7_000_000;
+    bcm_command fills[$];
+
+    free_top_run(BASE);
 
     // Head cut of 20 pages, fills straight after
     settle();
@@ -1299,13 +1313,34 @@ module kilsyth_tb;
     wait_quiet();
     bench.check(fills[0].first_kind == READ_FILL, "no fill after the head cuts");
 
-    // Pool freed for the rest of the run
-    set_register(REG_RECLAIM_PAGES, 8191);
-    core_cycles(20_000);
-    wait_quiet();
-    expect_register(REG_FREE_PAGES, 16'd4096, "reclaim after the stale cache case");
-    set_register(REG_RECLAIM_PAGES, 0);
-    model.settle_settings();
+    free_whole_pool("reclaim after the stale cache case");
+  endtask
+
+  // ==========================================================================
+  // Short runs below the top run
+  // ==========================================================================
+
+  // Two 5-page runs are freed below the top word's 13-page run. The scan
+  // reads the top word last, and its idle stages still carry that run while
+  // the found runs are trimmed, sized and sorted, so the short runs must come
+  // out of the scan unchanged.
+  task automatic short_runs_fill();
+    localparam longint BASE = 8_000_000;
+    bcm_command command;
+
+    free_top_run(BASE);
+
+    // Head cuts of 5 pages from the first two extents
+    settled_write(BASE + 1015, 20, command);
+    bench.expect_kind(command, WRITE_THROUGH, "head cut of the first extent");
+    settled_write(BASE + 3015, 20, command);
+    bench.expect_kind(command, WRITE_THROUGH, "head cut of the second extent");
+
+    settled_read(BASE + 20_000, 13, command);
+    bench.expect_kind(command, READ_FILL, "fill beside the short runs");
+    expect_register(REG_FREE_PAGES, 16'd10, "short runs after the fill");
+
+    free_whole_pool("reclaim after the short runs case");
   endtask
 
   // ==========================================================================
@@ -1318,6 +1353,7 @@ module kilsyth_tb;
     check_register_file();
     use_quiet_settings();
     stale_cache_fill();
+    short_runs_fill();
 
     // Every tag on an error
     for (int i = 0; i < 32; i++)
