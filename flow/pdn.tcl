@@ -29,10 +29,15 @@ define_pdn_grid -name core -voltage_domains CORE -connect_to_pads
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 5.0 -spacings 2.0 \
   -core_offsets 4.5 -connect_to_pads
 
+# Each VDD strap has its VSS strap 2 um beside it, and the 23 pairs are
+# centred on the core, so that the rails of both nets are fed within 21 um of
+# either core edge. With the nets half a pitch apart, the VSS rails ran 70 um
+# from the last strap to the east ring and carried more than the kit's DC
+# current density limit of Metal1 there.
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 \
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 2.0 -pitch 75.6 -offset 20.58 \
   -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch 75.6 -offset 13.6 \
+add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -spacing 2.0 -pitch 75.6 -offset 20.58 \
   -extend_to_core_ring
 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
