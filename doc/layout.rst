@@ -29,7 +29,7 @@ are those of the current netlist, as the floorplan report gives them.
 =====================================  ================  =================
 Figure                                 Derivation        Value (um)
 =====================================  ================  =================
-side for 53% utilization               sqrt((760,682 +   1,765.35
+side for 53% utilization               sqrt((766,655 +   1,768.54
                                        869,838) / 0.53
                                        + 40,000)
 side for the bank column               8 x 118.78 +      1,599.38
@@ -251,8 +251,8 @@ ECO              ``eco.tcl``, once for each mode         ``eco.odb``
 finish           ``ports.tcl``, ORFS final report        ``final.odb``,
                                                          ``final.def``,
                                                          ``final.v``
-GDS              the kit's seal ring and fill            ``final.gds``
-                 scripts, ``flatten_extras.py``
+GDS              the kit's seal ring script,             ``final.gds``
+                 ``fill.py``, ``flatten_extras.py``
 picture          ``routed_picture.tcl``                  ``doc/routed.png``
 ===============  ======================================  ==========================
 
@@ -342,27 +342,28 @@ timing repair adds during global placement.
 5. Results at placement
 =======================
 
-The figures of the current netlist at global placement are listed below.
-Timing is taken at the slow corner with the functional constraints, ideal
-clocks and placement parasitics, with the setup checks at SCD left out as
-section 2.3 gives.
+The figures of the placement built from commit ab33107 are listed below,
+except the trial global route, which was run on the placement of commit
+e665dea. Timing is taken at the slow corner with the functional constraints,
+ideal clocks and placement parasitics, with the setup checks at SCD left out
+as section 2.3 gives.
 
 ====================================  =========================
 Figure                                Value
 ====================================  =========================
-registers swapped to scan twins       7,328
+registers swapped to scan twins       7,349
 synchronizer first stages kept        31
-chains                                8 of 916
+chains                                8 of 918 to 919
 lockup latches                        2
-scan_en buffers                       1,049 in 4 levels
-placed cells                          44,543
-netlist cell area                     760,682 um2
-placed cell area                      804,155 um2
-utilization at placement              53.3%
-worst setup slack                     +0.149 ns
-worst hold slack (before the tree)    -0.719 ns
-runtime of the placement steps        22.4 s on 4 threads
-trial global route overflow           351
+scan_en buffers                       1,052 in 4 levels
+placed cells                          44,844
+netlist cell area                     766,655 um2
+placed cell area                      810,168 um2
+utilization at placement              53.4%
+worst setup slack                     +0.377 ns
+worst hold slack (before the tree)    -0.714 ns
+runtime of the placement steps        20.6 s on 4 threads
+trial global route overflow           351 (commit e665dea)
 ====================================  =========================
 
 The trial global route used adjustments of 0.65 on Metal2, 0.5 on Metal3 and
@@ -512,14 +513,74 @@ feeds the grid from the pads.
 The GDS is merged from ``final.def`` with the cells, pads, bond pads and SRAMs
 of the kit. The kit's seal ring script draws the ring for the 2,464.80 um die,
 with its metal 32.2 to 36.4 um inside the die edge and clear of the bond pads,
-which start at 70 um. The kit's fill script then fills Metal1 to Metal5,
-TopMetal1 and TopMetal2, and is told to leave out the Activ and poly fill.
-Both scripts add cells of their own, which ``flow/flatten_extras.py``
-flattens into shapes of ``kilsyth_top`` so that the GDS holds no cell that
-the database lacks. The merge, seal ring and fill take about 8 minutes.
+which start at 70 um. ``flow/fill.py`` then adds the fill of section 7.5. The
+seal ring and the fill come in as cells of their own, which
+``flow/flatten_extras.py`` flattens into shapes of ``kilsyth_top`` so that the
+GDS holds no cell that the database lacks. The stage takes about 9 minutes,
+7 of them in the fill.
 
 .. image:: routed.png
    :width: 600
+
+7.5 Fill
+--------
+
+``flow/fill.py`` fills Activ, GatPoly, Metal1 to Metal5 and TopMetal2 on the
+kit's filler datatype 22, in KLayout and on four threads. TopMetal1 is not
+filled, because its straps alone cover 28.2% of the die against a minimum of
+25%. The margins kept by every tile are listed below, with the kit's rule
+that sets each one.
+
+=================================  =======================  ===================
+Area kept clear                    Layers                   Margin (um)
+=================================  =======================  ===================
+outside the seal ring's inner      all filled layers        5.0 (Seal.b)
+edge
+outline of every cell, pad,        Activ, GatPoly           1.1 (GFil.d,
+bond pad and macro                                          GFil.e)
+passivation openings               Activ, GatPoly           11.2 (Pad.d1R)
+pad cells, bond pads and SRAMs     metals                   the metal spacing
+keep-out                           Activ, GatPoly           1.1
+keep-out                           Metal1 to Metal4         0.42
+drawn metal of the layer           Metal1 to Metal5         0.42 (MFil.c)
+drawn metal of the layer           TopMetal2                3.0 (TM2Fil.c)
+=================================  =======================  ===================
+
+Fill counts as drawn metal, so nothing below Metal5 is added to the keep-out.
+Metal5 and TopMetal2 fill may cross it, as the TopMetal straps do. Activ and
+GatPoly fill lie only outside the cells, because sign-off allows no device
+layer over a cell. They fill the seal ring gap, the gaps between bond pads,
+the core ring gap, and the row cuts round the macros.
+
+Each layer is filled with the tiles below, the largest first, and each
+smaller tile goes into what the larger ones left free. The metal tiles lie
+along the layer's routing direction, so that they fit the channels between
+wires.
+
+==================  ===========================================  ==============
+Layers              Tiles (um)                                   Gap (um)
+==================  ===========================================  ==============
+GatPoly over Activ  GatPoly 4.8, 2.4 and 1.4 square, each over   0.8 (GFil.c)
+                    an Activ square 0.4 smaller
+Metal1, 3, 5        3.0 x 3.0                                    1.2
+Metal1, 3, 5        4.0 x 2.0, 4.0 x 1.5, 4.0 x 1.0, 2.0 x 1.0,  0.5
+                    1.0 x 1.0, long side horizontal
+Metal2, 4           the same, long side vertical                 1.2 and 0.5
+TopMetal2           5.0 x 5.0                                    5.0
+==================  ===========================================  ==============
+
+The GatPoly tile covers its Activ tile by 0.2 um on every side, which GFil.j
+allows from 0.18 um. The free area outside the cells is about 0.78 mm2, of
+which Activ needs 27% and GatPoly 37% to reach their minimums. Tiles of the
+two side by side, each with its own gap, would need nearly two thirds of it.
+
+The margin to drawn metal is the rule's minimum. With 0.6 um the free Metal2
+area in the window from (400, 800) to (1,200, 1,600) um fell from 45% to 34%,
+where drawn Metal2 covers only 12% and the window needs 25%.
+
+KLayout's ``fill_region`` sets the pattern origin of each free polygon, and
+puts some tiles off the 5 nm grid. The free area is therefore shrunk by one
+grid step, and each tile array is moved down onto the grid afterwards.
 
 8. Results at routing
 =====================
@@ -603,27 +664,8 @@ pad end at 10 pF. The electrical check fails on this pin in every mode and
 corner. No layout change reaches it. A smaller board load for spi_miso in the
 constraints, or a pad whose tables reach further, would clear it.
 
-The density rules of the kit fail on the GDS of an earlier netlist (commit
-170b4a8), the only one checked so far. The global densities are listed
-below. Metal2 to Metal5 also fall under the 25% minimum in 29 of the 800 um
-windows, all of them over the core.
-
-==========  ===========  ===========  ====================================
-Layer       Density      Minimum      Result
-==========  ===========  ===========  ====================================
-Activ       31.54%       35%          fails (no Activ fill drawn)
-GatPoly     10.19%       15%          fails (no poly fill drawn)
-Metal1      41.15%       35%          passes
-Metal2      34.71%       35%          fails
-Metal3      42.63%       35%          passes
-Metal4      43.61%       35%          passes
-Metal5      41.01%       35%          passes
-TopMetal1   46.57%       25%          passes
-TopMetal2   38.71%       25%          passes
-==========  ===========  ===========  ====================================
-
-The Activ and poly fill of the kit's script, or a tiled fill of its own around
-the cell outlines, is still to be added, and Metal2 needs denser fill. The
-other design rules, layout versus schematic, power and static drop have not
-been run on ``final.gds``. The kit's metal fill covers the keep-out on Metal1
-to Metal4 as it covers the rest of the die.
+The kit's density deck passes with no marker on the GDS of the layout rebuilt
+after signoff-1, filled as section 7.5 gives. Its figures are in the run
+record "Fill for the density rules". The main and extra rule decks, layout
+versus schematic and the effect of the fill on timing have not been run on
+the filled GDS.

@@ -46,7 +46,8 @@ ECO_INPUTS       = $(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed.sdc \
                    $(addprefix $(PROJECT_DIR)/flow/,eco.tcl scan_timing.tcl) \
                    $(addprefix $(PROJECT_DIR)/constraints/,func.sdc mbist.sdc)
 FINISH_INPUTS    = $(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/eco.sdc $(PROJECT_DIR)/flow/ports.tcl
-GDS_INPUTS       = $(LAYOUT_DIR)/final.def $(PROJECT_DIR)/flow/flatten_extras.py
+GDS_INPUTS       = $(LAYOUT_DIR)/final.def \
+                   $(addprefix $(PROJECT_DIR)/flow/,fill.py flatten_extras.py)
 
 .PHONY: floorplan place layout check-targets check-targets-broken FORCE \
         legalize clock-tree global-route detailed-route eco finish gds route
@@ -251,14 +252,19 @@ $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/finish.inputs
 	cp $(ORFS_RESULTS)/6_final.def $@
 
 # ------------------------------------------------------------------------------
-# GDS: cells, pads and SRAMs merged, seal ring and metal fill
+# GDS: cells, pads and SRAMs merged, seal ring and fill
 # ------------------------------------------------------------------------------
-# The kit's seal ring and fill scripts run in KLayout with the kit's own
-# technology, which they find through PDK and KLAYOUT_PATH.
+# The kit's seal ring script runs in KLayout with the kit's own technology,
+# which it finds through PDK and KLAYOUT_PATH.
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_SCRIPTS = $(KIT_KLAYOUT)/tech/scripts
 KIT_ENV     = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT)
 DIE_SIDE    = $(word 3,$(shell grep -E '^export DIE_AREA' $(PROJECT_DIR)/flow/config.mk | cut -d= -f2))
+
+# The keep-out is the 200 um square at the core's south-west corner, as
+# flow/keepout.tcl draws it.
+KEEP_OUT    = $(shell awk '/^export CORE_AREA/ { print $$4, $$5, $$4 + 200, $$5 + 200 }' \
+                $(PROJECT_DIR)/flow/config.mk)
 
 gds: $(LAYOUT_DIR)/final.gds
 
@@ -269,9 +275,10 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.inputs
 	cp $(LAYOUT_DIR)/final.def $(ORFS_RESULTS)/6_final.def
 	$(ORFS) SEAL_GDS=$(LAYOUT_DIR)/seal_ring.gds do-gds
 	mkdir -p $(LAYOUT_DIR)/logs && cp $(ORFS_LOGS)/6_1_merge.log $(LAYOUT_DIR)/logs/
-	cd $(LAYOUT_DIR) && $(KIT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py \
-	  -rd output_file=$(LAYOUT_DIR)/filled.gds -rd no_activ $(ORFS_RESULTS)/6_final.gds \
-	  > $(LAYOUT_DIR)/metal_fill.log 2>&1 || { tail -20 $(LAYOUT_DIR)/metal_fill.log; exit 1; }
+	klayout -zz -r $(PROJECT_DIR)/flow/fill.py -rd input=$(ORFS_RESULTS)/6_final.gds \
+	  -rd output=$(LAYOUT_DIR)/filled.gds -rd keepout="$(KEEP_OUT)" \
+	  > $(LAYOUT_DIR)/fill.log 2>&1 || { tail -20 $(LAYOUT_DIR)/fill.log; exit 1; }
+	tail -10 $(LAYOUT_DIR)/fill.log
 	klayout -zz -r $(PROJECT_DIR)/flow/flatten_extras.py -rd input=$(LAYOUT_DIR)/filled.gds -rd output=$@
 	rm $(LAYOUT_DIR)/filled.gds
 
