@@ -65,8 +65,12 @@ unit-tests: unit-ports unit-alloc unit-engine unit-bist reset-x-rtl
 signoff: route layout
 	$(MAKE) --no-print-directory -k signoff-run own-checks
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
+SIGNOFF_ARGS ?=
+
 signoff-run:
-	signoff run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/kilsyth
+	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/kilsyth
 
 own-checks: scan-shift reset-x bist-gate check-targets check-current
 
