@@ -413,3 +413,37 @@ LANES = 8 is nearest to the planned 32,000 cells (1,755 over, against 2,490
 under at 6), so the chip keeps eight banks and 2,048 descriptors. The cell area
 is the synthesized area less the memories and pads. The run that gave these
 figures is recorded under "Lane count" in the run records.
+
+9. RTL freeze
+=============
+
+The RTL is frozen as it stands in commit 10094ae. The whole-chip testbench
+passes all twelve runs on it and on its routed netlist, its runs reach 99.1%
+of the lines and 98.3% of the branches, and a whole sign-off run of its
+routed chip has been made in every mode. After the freeze, an RTL change
+needs a reason from a report, a review or a failing test, and is recorded
+with that reason.
+
+The figures of the frozen design are given below, from the synthesis and
+floorplan report of the layout built from that RTL.
+
+=====================================  ==========================
+Figure                                 Value
+=====================================  ==========================
+logic cells, buffers and ties aside    34,401
+synthesized cells                      35,623
+registers                              7,380
+cell area before placement repairs     0.767 mm2
+macro area (10 SRAMs)                  0.870 mm2
+keep-out                               200 x 200 um
+side for 53% utilization               1,768.54 um
+side that the bank column needs        1,599.38 um
+core                                   1,784.16 um square
+die                                    2,464.80 um square
+utilization at placement               53.4%
+=====================================  ==========================
+
+The 53% side governs, and the core is that side rounded up to a whole
+number of 30.24 um steps ("Kilsyth-BCM layout", section 1.1, derives both
+sides). The core's south-west corner stands at (340.32, 340.20) um on the
+die.
