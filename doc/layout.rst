@@ -145,7 +145,13 @@ TopMetal2
 
 The ring lies 4.5 um outside the core with 2 um between its wires. The Metal5
 straps are drawn only over the SRAMs, so Metal5 stays free for horizontal
-signals over the logic region. Static drop has not been analysed yet.
+signals over the logic region. Each VSS strap on TopMetal1 and TopMetal2
+stands 2 um beside its VDD strap, and the 23 pairs are centred on the core
+(first strap 20.58 um from the core edge), so the rails of both nets are fed
+within 21 um of either core edge. With the nets half a pitch apart, the last
+VSS strap stood 70 um from the east ring, and the VSS rails there carried up
+to 1.12 times the DC current limit of Metal1. Static drop and current
+density are given in section 8.1.
 
 2. Scan
 =======
@@ -585,7 +591,7 @@ grid step, and each tile array is moved down onto the grid afterwards.
 8. Results at routing
 =====================
 
-The figures of the current netlist through the stages are listed below.
+The figures of route-7 (commit 60779ac) through the stages are listed below.
 Timing in the flow is taken with the functional constraints at the slow
 corner where no corner is named, with placement estimates at the tree, route
 estimates at global routing and extracted wires after the ECO.
@@ -617,8 +623,8 @@ worst hold slack, extracted, func       +0.271 ns slow, +0.121 ns fast
 worst hold slack, extracted, mbist      +0.287 ns slow, +0.121 ns fast
 ======================================  =====================================
 
-The global route of the current netlist is far tighter than those of the
-netlists before it, which stayed under 1,800 tracks over the adjusted
+The global route of route-7 is far tighter than those of the netlists
+before it, which stayed under 1,800 tracks over the adjusted
 capacity with no edge over its free tracks. Its tightest area lies west of the
 second bank pair, and the router dropped the non-default rule of 11 clock
 nets there to make room. Detailed routing still ended without a violation,
@@ -630,30 +636,33 @@ Each stage of the router took under a minute on four threads.
 8.1 Sign-off
 ------------
 
-The timing and layout checks of sign-off were run on ``final.def`` of the
-current netlist. Their results are listed below, across the modes func, mbist
-and shift and the three corners.
+The layout of commit 01c26ed (route-9 with the fill of section 7.5) was
+judged by a whole sign-off run, signoff-2, in the modes func, mbist and
+shift and at the three corners. The results of the layout checks are listed
+below. The run record "Second sign-off run" gives the rest.
 
 ============  ==========  ====================================================
 Check         Items       Result
 ============  ==========  ====================================================
-slack         60 of 60    setup +0.169 ns (func, slow), hold +0.053 ns
+slack         60 of 60    setup +0.394 ns (func, slow), hold +0.063 ns
                           (shift, fast)
-clocks        18 of 18    latency 2.07 ns, skew 0.67 ns, port skew 0.56 ns,
-                          clock slew 67 ps
+clocks        18 of 18
 electrical    19 of 28    fails on the spi_miso pad alone (section 8.2)
-placement     3 of 3      cell area 858,630 um2
+placement     3 of 3      cell area 867,425 um2
 macros        15 of 15
 grid          11 of 11
-routing       6 of 6      4.59 m of signal wire, no router marker
+ir            2 of 2      static drop VDD 0.97%, VSS 0.84%
+routing       6 of 6      no router marker
 antenna       1 of 1      the pad and bond pad inputs have no antenna values
                           in their LEF and are not checked
+drc           3 of 3      no marker of the main rules and density; the extra
+                          rules were not run
+lvs           26 of 26    memories and pad cells as black boxes
 ============  ==========  ====================================================
 
-The worst setup path runs from the sequencer's ``classify_sweep_q`` to
-``desc4_q[36]`` of lane 1. The worst hold path is the acknowledge toggle of
-the register file into the first stage of its synchronizer in the SPI port,
-which in shift mode are both clocked by core_clk.
+The grid's current density, from the run's own IR currents and the DC limits
+of the technology LEF, peaks at 0.985 of the limit on a VSS rail near the
+east ring and at 0.767 on VDD. Every other layer and via stays under 0.19.
 
 8.2 Open items
 --------------
@@ -664,8 +673,6 @@ pad end at 10 pF. The electrical check fails on this pin in every mode and
 corner. No layout change reaches it. A smaller board load for spi_miso in the
 constraints, or a pad whose tables reach further, would clear it.
 
-The kit's density deck passes with no marker on the GDS of the layout rebuilt
-after signoff-1, filled as section 7.5 gives. Its figures are in the run
-record "Fill for the density rules". The main and extra rule decks, layout
-versus schematic and the effect of the fill on timing have not been run on
-the filled GDS.
+The kit's extra rule decks have not been run on the filled GDS, and the fill
+is not read back into timing. The current density margin of 1.5% rests on
+the typical-corner power of the bench's workload run.
