@@ -663,6 +663,11 @@ lvs           26 of 26    memories and pad cells as black boxes
 The grid's current density, from the run's own IR currents and the DC limits
 of the technology LEF, peaks at 0.985 of the limit on a VSS rail near the
 east ring and at 0.767 on VDD. Every other layer and via stays under 0.19.
+The IR solver threads part of each rail's current through the supply-pin
+fingers of the cells along it, and the check judges those pieces on the
+rail's 0.44 um width. Judged on a finger's own 0.26 um, they read up to 1.09
+(VDD) and 1.63 (VSS) of the limit on the layout of signoff-1, so the figure
+rests on that reading of the solver's model.
 
 8.2 Open items
 --------------

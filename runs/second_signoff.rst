@@ -101,5 +101,7 @@ strap with its VDD strap (commit ab33107). The setup slack fell from
 
 The kit's extra design rules were not run. The current density margin of
 1.5% on the VSS rails near the east core ring rests on the typical-corner
-power of the ``workload`` run. The own simulations use zero-delay cell
+power of the ``workload`` run, and on judging the pieces that the IR solver
+threads through the cells' supply-pin fingers on the rail's width (layout
+notes, section 8.1). The own simulations use zero-delay cell
 models.
