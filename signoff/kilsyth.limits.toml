@@ -96,3 +96,9 @@ max = 520
 [[goal]]
 figure = "bench_bist_cycles"
 max = 18500
+
+# Outline fixed at RTL freeze: a core of 1,784.16 um square for 53%
+# utilization inside the pad ring, on a square die of 2,464.80 um
+[[goal]]
+figure = "die_area_um2"
+max = 6075240
