@@ -43,7 +43,6 @@ module kilsyth_top (
   logic       spi_cs_n_core;
   logic       spi_mosi_core;
   logic       spi_miso_core;
-  logic       spi_miso_oe;
   logic [6:0] servo_pos_core;
   logic       servo_strobe_core;
   logic       bist_done_core;
@@ -91,7 +90,7 @@ module kilsyth_top (
   sg13g2_IOPadOut16mA u_pad_res_valid (.pad(res_valid), .c2p(res_valid_core));
   sg13g2_IOPadOut16mA u_pad_bist_done (.pad(bist_done), .c2p(bist_done_core));
   sg13g2_IOPadOut16mA u_pad_bist_fail (.pad(bist_fail), .c2p(bist_fail_core));
-  sg13g2_IOPadTriOut16mA u_pad_spi_miso (.pad(spi_miso), .c2p(spi_miso_core), .c2p_en(spi_miso_oe));
+  sg13g2_IOPadOut16mA u_pad_spi_miso (.pad(spi_miso), .c2p(spi_miso_core));
 
   // Supply pads, one of each kind per side
   (* keep *) sg13g2_IOPadVdd u_pad_vdd_north ();
@@ -129,7 +128,6 @@ module kilsyth_top (
     .spi_cs_n     (spi_cs_n_core),
     .spi_mosi     (spi_mosi_core),
     .spi_miso     (spi_miso_core),
-    .spi_miso_oe  (spi_miso_oe),
     .servo_pos    (servo_pos_core),
     .servo_strobe (servo_strobe_core),
     .bist_done    (bist_done_core),

@@ -11,7 +11,6 @@ module spi_port (
   input  logic        spi_cs_n,
   input  logic        spi_mosi,
   output logic        spi_miso,
-  output logic        spi_miso_oe,
 
   // Register request
   output logic        req_toggle,
@@ -28,6 +27,7 @@ module spi_port (
   localparam logic [4:0] FRAME_DONE  = 5'd24;
 
   logic        frame_rst_n;
+  logic        miso_rst_n;
   logic [4:0]  bit_count_q;
   logic [22:0] shift_q;
   logic [22:0] shift_next;
@@ -139,15 +139,18 @@ module spi_port (
   // MISO
   // ---------------------------------------------------------------------------
 
-  always_ff @(negedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // MISO is a push-pull pin, so it is held low between frames and in reset,
+  // and the first bit of a frame is low rather than the last frame's.
+  assign miso_rst_n = rst_n & frame_rst_n;
+
+  always_ff @(negedge clk or negedge miso_rst_n) begin
+    if (!miso_rst_n) begin
       miso_q <= 1'b0;
     end else begin
       miso_q <= shift_q[15];
     end
   end
 
-  assign spi_miso    = miso_q;
-  assign spi_miso_oe = ~spi_cs_n;
+  assign spi_miso = miso_q;
 
 endmodule
