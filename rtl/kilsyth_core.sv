@@ -324,6 +324,7 @@ module kilsyth_core
   spi_port u_spi (
     .clk         (spi_clk_g),
     .rst_n       (spi_rst_n),
+    .scan_mode   (scan_mode),
     .spi_cs_n    (spi_cs_n),
     .spi_mosi    (spi_mosi),
     .spi_miso    (spi_miso),

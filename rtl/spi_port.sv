@@ -6,6 +6,7 @@
 module spi_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
 
   // SPI pins
   input  logic        spi_cs_n,
@@ -27,6 +28,7 @@ module spi_port (
   localparam logic [4:0] FRAME_DONE  = 5'd24;
 
   logic        frame_rst_n;
+  logic        started_q;
   logic        miso_rst_n;
   logic [4:0]  bit_count_q;
   logic [22:0] shift_q;
@@ -139,9 +141,21 @@ module spi_port (
   // MISO
   // ---------------------------------------------------------------------------
 
-  // MISO is a push-pull pin, so it is held low between frames and in reset,
-  // and the first bit of a frame is low rather than the last frame's.
-  assign miso_rst_n = rst_n & frame_rst_n;
+  // Frame started
+  always_ff @(posedge clk or negedge frame_rst_n) begin
+    if (!frame_rst_n) begin
+      started_q <= 1'b0;
+    end else begin
+      started_q <= 1'b1;
+    end
+  end
+
+  // MISO is a push-pull pin, held low between frames, in reset and up to the
+  // first falling edge of a frame, so a frame never starts with the last
+  // frame's bit. The clear is released by the first rising edge rather than
+  // by spi_cs_n, which may change up to the falling edge, and scan mode keeps
+  // that flop out of the clear.
+  assign miso_rst_n = rst_n & (started_q | scan_mode);
 
   always_ff @(negedge clk or negedge miso_rst_n) begin
     if (!miso_rst_n) begin
