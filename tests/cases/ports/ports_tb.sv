@@ -29,7 +29,6 @@ module ports_tb;
   logic       spi_cs_n     = 1'b1;
   logic       spi_mosi     = 1'b0;
   logic       spi_miso;
-  logic       spi_miso_oe;
   logic [6:0] servo_pos    = 7'd0;
   logic       servo_strobe = 1'b0;
 
@@ -186,10 +185,10 @@ module ports_tb;
   spi_port u_spi (
     .clk         (spi_clk_g),
     .rst_n       (spi_rst_n),
+    .scan_mode   (1'b0),
     .spi_cs_n    (spi_cs_n),
     .spi_mosi    (spi_mosi),
     .spi_miso    (spi_miso),
-    .spi_miso_oe (spi_miso_oe),
     .req_toggle  (req_toggle),
     .req_write   (req_write),
     .req_addr    (req_addr),
@@ -472,9 +471,10 @@ module ports_tb;
     if (spi_rst_n && spi_sck !== 1'b0) fail("spi_miso changed while spi_sck was high");
   end
 
-  always @(spi_cs_n or spi_miso_oe) begin
+  // MISO is driven low whenever the port is deselected.
+  always @(spi_cs_n or spi_miso) begin
     #0.1ns;
-    if (spi_miso_oe !== !spi_cs_n) fail("spi_miso_oe does not follow spi_cs_n");
+    if (spi_cs_n === 1'b1 && spi_miso !== 1'b0) fail("spi_miso not low with spi_cs_n high");
   end
 
   // Falls of cmd_ready between the bytes of a command
