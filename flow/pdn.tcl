@@ -40,6 +40,13 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 2.0 -pitch 75.6 -
 add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -spacing 2.0 -pitch 75.6 -offset 20.58 \
   -extend_to_core_ring
 
+# One more pair stands between the last pair and the east ring. The lanes'
+# channels end there in strong buffers that drive the nets round the bank
+# column, and with the rails fed only from the ring 25 to 29 um away their
+# current passed the DC limit of Metal1 at the fast corner.
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 2.0 -pitch 75.6 -offset 1769.68 \
+  -number_of_straps 1 -extend_to_core_ring
+
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
