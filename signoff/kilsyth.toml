@@ -128,7 +128,7 @@ name = [
     "u_pad_bist_fail/pad",
     "u_pad_spi_miso/pad",
 ]
-reason = "the board load of 10 pF is above the 16 mA pads' max_capacitance of 2.1 to 2.2 pF, but within their delay tables, which reach 10 pF on the three-state pad and 15 pF on the others"
+reason = "the board load of 10 pF is above the 16 mA output pads' max_capacitance of 2.1 to 2.2 pF, but within their delay tables, which reach 15 pF"
 
 # ----------------------------------------------------------------------------
 # Clock domain crossings and asynchronous inputs
@@ -248,3 +248,12 @@ reason = "scan flops and chains are added by the layout flow, and res_data carri
 what   = "latch"
 names  = ["*lockup*"]
 reason = "lockup latches where a scan chain passes from one clock domain to another"
+
+# ----------------------------------------------------------------------------
+# Power and static drop
+# ----------------------------------------------------------------------------
+
+# The fast corner draws the most current, so both the static drop and the
+# grid's current density are judged at its workload power.
+[power]
+corner = "fast_1p32V_m40C"
