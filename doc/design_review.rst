@@ -8,8 +8,9 @@ Kilsyth-BCM design review
 The plan was reviewed before design work began by reviewers who had no part in
 it and who worked from the requirements and the plan alone. A second reading of
 the plan against the requirements followed, and its cases are listed as S1 to
-S5. Each row below gives the failing case, its severity, the fix now in the
-specification (or the reason for none) and the test or run that covers it.
+S5. Cases found by the whole sign-off runs after the RTL freeze are listed as
+F1 onward. Each row below gives the failing case, its severity, the fix now in
+the specification (or the reason for none) and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -34,24 +35,28 @@ specification (or the reason for none) and the test or run that covers it.
      - serious
      - Every transfer named in a record finishes before any transfer named in a
        later record that shares a page or a disk block (interface section 5.4).
-     - message model in Murphi, the bench's controller model in every run
+     - message model in Murphi, bench run ``writes`` (case R2), and the bench's
+       controller model, which checks the data of every host read in every run
    * - R3
      - Prefetch extents were never reclaimed, and reclaim never ran under
        sustained misses, so fills stopped.
      - serious
      - Second chance for prefetch extents, and destage and reclaim forced after
-       every 16 host commands while their thresholds are crossed.
-     - bench run ``reclaim`` (abandoned streams pass; its sustained-miss case
-       fails and stands open in the pending list)
+       every 16 host commands while their thresholds are crossed. A fill refused
+       for want of a long enough free run counts as a crossed page threshold
+       (interface section 6.7, commit 10094ae).
+     - bench run ``reclaim`` (second chance, abandoned streams, and fills among
+       the last 50 of 200 sustained misses), bench run ``destage`` (destages
+       forced among sustained reads), both passing in signoff-2
    * - R4
      - Raising ``spi_cs_n`` reset the request toggle and made a false request,
        and the reset release swallowed the first bits of a frame.
      - serious
-     - ``spi_cs_n`` clears only the bit counter and shift register, directly.
-       The toggle and held registers are reset by ``rst_n`` alone. Reads have a
-       turnaround byte.
-     - bench run ``resets`` (cut frames, back-to-back frames, a frame in the
-       first cycle after release)
+     - ``spi_cs_n`` clears only the bit counter, the shift register and the
+       MISO register, directly. The toggle and held registers are reset by
+       ``rst_n`` alone. Reads have a turnaround byte.
+     - bench run ``resets`` (cut frames, back-to-back frames, frames 25 ns and
+       30 ns after the release), ports unit bench (cut frames)
    * - R5
      - ``bist_mode`` reset only the core side of the crossings, so old pointers
        replayed BIST patterns as records and old commands after the test.
@@ -82,26 +87,29 @@ specification (or the reason for none) and the test or run that covers it.
      - Port B and the result port run on the bus-domain clock after its test
        multiplexer, which selects ``core_clk`` in self-test. The collar compares
        from the result port's capture register.
-     - sign-off timing of the routed chip in ``mbist`` (route-7), where the
-       port B paths are timed at 7.5 ns and pass
+     - sign-off timing of the routed chip in ``mbist`` (signoff-2), where the
+       port B paths are timed at 7.5 ns and pass, and the self-test on the
+       routed netlist (port B cases)
    * - R9
      - ``cells = 64000`` lets the synthesized netlist reach 96,000 cells.
      - minor
      - No change. The limit is a ceiling at twice the planned size, and the size
        is set by the lane count chosen at the first synthesis.
-     - the cell count of every synthesis run
+     - the size check of every sign-off run (34,401 logic cells in signoff-2)
    * - R10
      - The background scan could cache a run from which pages had just been
        handed out.
      - minor
      - A scan treats every reservation made since it began as used.
-     - allocator unit bench, bench run ``writes`` (case R10) and the model's
-       check that no page is in two extents
+     - allocator unit bench, bench run ``writes`` (case R10), the reference
+       model's check that no page is in two extents, pass model in Murphi (the
+       variant that keeps reserved pages fails)
    * - R11
      - A read-ahead cost a pass of its own, halving the rate of a stream.
      - minor
      - The read-ahead range is tested in the read's own pass.
-     - bench run ``streams``
+     - bench runs ``streams`` (read-ahead within the lookup bound) and
+       ``workload`` (rate with four streams)
    * - R12
      - A tail trim kept the rotational position of the old start.
      - minor
@@ -112,7 +120,8 @@ specification (or the reason for none) and the test or run that covers it.
      - minor
      - No change in the limits. The specification derives the SPI pin timing
        (interface section 9.2) and the constraints hold it.
-     - sign-off timing of the routed chip in ``func`` (route-7)
+     - sign-off timing of the routed chip in ``func`` and ``mbist``
+       (signoff-2)
    * - R14
      - The die estimate left out the bond pads and seal ring.
      - minor
@@ -129,7 +138,8 @@ specification (or the reason for none) and the test or run that covers it.
      - minor
      - A page is free once the free map is written. The ordering rule makes that
        safe.
-     - message model in Murphi
+     - message model in Murphi (the block-only variant fails), bench run
+       ``writes`` (case R16)
    * - S1
      - Ordering by page alone let a disk read overtake the destage of the same
        blocks after reclaim moved them to another page, and an old destage could
@@ -161,12 +171,28 @@ specification (or the reason for none) and the test or run that covers it.
      - serious
      - The SPI port stays on ``spi_sck`` in self-test and is not held in reset,
        and the self-test timing mode times it.
-     - bench run ``bist`` (results read over SPI with ``bist_mode`` high)
+     - bench run ``bist`` (results read over SPI with ``bist_mode`` high), and
+       the self-test on the routed netlist, which reads them the same way
    * - S5
      - A write over many one-sector extents freed pages faster than the free map
        could take them, and the free queue overflowed.
      - serious
      - An interior extent is written back as pages owed (valid 0, dirty 1), and
-       a reclaim pass frees its pages later. A write pass never waits for the
-       free queue.
+       a reclaim pass frees its pages later. A write pass pushes at most two
+       frees, for its head and tail, and starts only when the queue has room
+       for both.
      - bench run ``writes``, engine unit bench, pass model in Murphi
+   * - F1
+     - The electrical check of signoff-2 failed on the ``spi_miso`` pad in every
+       mode and corner (``u_pad_spi_miso/pad 1.025e+04 fF (at most 1e+04)``).
+       The 10 pF board load and 0.25 pF of pad net exceed the 10 pF delay
+       tables of every three-state pad of the kit.
+     - serious
+     - ``spi_miso`` is a push-pull output on ``sg13g2_IOPadOut16mA``, whose
+       tables reach 15 pF. MISO is driven low when deselected and in reset,
+       and the SPI link is point-to-point (interface section 9.4). RTL change
+       after the freeze, commits 3a43f6c and 70b086a.
+     - the testbench's SPI checks (MISO low while ``spi_cs_n`` is high and in
+       reset, a low first bit of every frame, including a read after a frame
+       that ended high), the four-state reset check, and the electrical check
+       of signoff-3

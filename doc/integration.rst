@@ -2,18 +2,20 @@
 Kilsyth-BCM integration notes
 ==================================
 
-1. Package
-==========
+1. Package and bond map
+=======================
 
 Kilsyth-BCM is a flat IHP SG13G2 die of 2,464.80 um square in a 56-pin QFN.
 Each side carries ten signal pads and one pad each of VDD, VSS, IOVDD and
-IOVSS. The bond map below is printed by ``scripts/bond_map.py`` from the pad
-order of the floorplan script. Pin 1 is the northernmost pad of the west side,
-and pins are counted counter-clockwise.
+IOVSS, on 70 um bond pads at a pitch of 126 um whose outer edges stand 70 um
+(south and west) or 70.8 um (north and east) inside the die edge. The bond
+map below is printed by ``scripts/bond_map.py`` from the pad order of the
+floorplan script and the pad cells of the top module. Pin 1 is the
+northernmost pad of the west side, and pins are counted counter-clockwise.
 
-===  =====  ================  ======================  ==========================
+===  =====  ================  ======================  =======================
 Pin  Side   Signal            Pad instance            Pad cell
-===  =====  ================  ======================  ==========================
+===  =====  ================  ======================  =======================
 1    west   ``IOVSS``         ``u_pad_iovss_west``    ``sg13g2_IOPadIOVss``
 2    west   ``cmd_ready``     ``u_pad_cmd_ready``     ``sg13g2_IOPadOut16mA``
 3    west   ``cmd_valid``     ``u_pad_cmd_valid``     ``sg13g2_IOPadIn``
@@ -64,74 +66,500 @@ Pin  Side   Signal            Pad instance            Pad cell
 48   north  ``bus_clk``       ``u_pad_bus_clk``       ``sg13g2_IOPadIn``
 49   north  ``core_clk``      ``u_pad_core_clk``      ``sg13g2_IOPadIn``
 50   north  ``IOVDD``         ``u_pad_iovdd_north``   ``sg13g2_IOPadIOVdd``
-51   north  ``spi_miso``      ``u_pad_spi_miso``      ``sg13g2_IOPadTriOut16mA``
+51   north  ``spi_miso``      ``u_pad_spi_miso``      ``sg13g2_IOPadOut16mA``
 52   north  ``spi_sck``       ``u_pad_spi_sck``       ``sg13g2_IOPadIn``
 53   north  ``spi_mosi``      ``u_pad_spi_mosi``      ``sg13g2_IOPadIn``
 54   north  ``spi_cs_n``      ``u_pad_spi_cs_n``      ``sg13g2_IOPadIn``
 55   north  ``bist_mode``     ``u_pad_bist_mode``     ``sg13g2_IOPadIn``
 56   north  ``rst_n``         ``u_pad_rst_n``         ``sg13g2_IOPadIn``
-===  =====  ================  ======================  ==========================
+===  =====  ================  ======================  =======================
 
-Inputs use ``sg13g2_IOPadIn``, outputs ``sg13g2_IOPadOut16mA`` and
-``spi_miso`` the tri-state ``sg13g2_IOPadTriOut16mA``. The 16 mA drivers are
-sized for the 10 pF board load of every output.
+Inputs use ``sg13g2_IOPadIn``, and every output, ``spi_miso`` included, uses
+the push-pull ``sg13g2_IOPadOut16mA``. No pin is three-state or bidirectional.
+Every output is timed into a 10 pF board load. That load is above the
+output pad's ``max_capacitance`` of 2.1 pF but inside its delay tables, which
+reach 15 pF, and sign-off holds the 13 output pads to those tables.
 
 2. Supplies
 ===========
 
-The core runs from VDD at 1.2 V (1.08 V to 1.32 V) and the pad ring from IOVDD
-at 3.3 V (3.0 V to 3.6 V). All four pads of a supply must be bonded, because
-the core ring is fed from one pad of each core supply on every side and the
-static drop is computed with those eight pads as its only sources. The chip is
-signed off flat, so the whole 3% drop of each rail is the chip's own, and the
-package and board drop come on top of it.
+2.1 Levels
+----------
+
+The supplies are listed below. The ranges are those of the slow and fast
+corners at which the chip is signed off.
+
+=========  ====  =======  ===============  ====================================
+Supply     Pads  Nominal  Range            Feeds
+=========  ====  =======  ===============  ====================================
+``VDD``    4     1.2 V    1.08 to 1.32 V   core logic, SRAMs, core side of the
+                                           pad cells
+``VSS``    4     0 V      --               core ground
+``IOVDD``  4     3.3 V    3.0 to 3.6 V     pad drivers and input stages
+``IOVSS``  4     0 V      --               pad ground
+=========  ====  =======  ===============  ====================================
+
+All 16 supply pads must be bonded. The core grid is fed through a core ring
+from one VDD and one VSS pad on every side, and the static drop was computed
+with those eight pads as its only sources. In signoff-2 it was 0.97% on VDD and
+0.84% on VSS, against 3% for each rail, and the drop of the package and board
+comes on top of it. Sign-off gave 93.6 mW at the typical corner for the
+testbench's workload run, and no separate figure for IOVDD.
+
+2.2 Power-up
+------------
+
+The chip has one core supply, one I/O supply and no power-on reset. ``rst_n``
+must be held low until VDD and IOVDD are inside their ranges and ``core_clk``
+runs, and the straps must be at their levels before ``rst_n`` rises. Until
+``rst_n`` has been low, every output may stand at either level.
+
+The kit's pad library documents the drive strength and input performance of
+its cells but gives no order in which VDD and IOVDD must rise, and the design
+adds no rule of its own. The pin states while only one supply is up, and the
+current drawn at power-up, were not checked.
 
 3. Clocks and reset
 ===================
+
+3.1 Clocks
+----------
 
 The clocks are listed below. They need no phase relation to each other.
 
 ==============  =========  ==================================================
 Clock           Frequency  Notes
 ==============  =========  ==================================================
-``core_clk``    133 MHz    25 MHz during scan shift
-``bus_clk``     50 MHz     the controller's bus clock, system-synchronous
-``spi_sck``     20 MHz     mode 0, runs only during frames
+``core_clk``    133 MHz    25 MHz during scan shift, must run for the
+                           initialization pass after reset
+``bus_clk``     50 MHz     the controller's bus clock, may stop, need not run
+                           in self-test
+``spi_sck``     20 MHz     mode 0, idles low, runs only during frames
 ==============  =========  ==================================================
 
-``rst_n`` is asynchronous. Hold it low for at least two cycles of every clock
-that must be reset, since each domain releases its reset two edges of its own
-clock after ``rst_n`` rises. The core then clears the directory in at most 260
-cycles, and ``cmd_ready`` rises once that is done. A domain whose clock is
-stopped during reset stays in reset until that clock runs.
+Sign-off times every clock with a 50% duty cycle and 0.2 ns of setup
+uncertainty, which must cover the jitter of the clock source. The duty cycle
+of ``spi_sck`` matters, because ``spi_miso`` leaves on its falling edge.
 
-4. Buses
-========
+3.2 Reset
+---------
 
-Both byte buses are timed against ``bus_clk`` at the pins. The controller must
-present ``cmd_data``, ``cmd_valid`` and ``res_ready`` within 10 ns of the
-rising edge and hold them 2 ns after the next one. The chip drives
-``cmd_ready``, ``res_data`` and ``res_valid`` within 12 ns of the edge into
-10 pF. The SPI pin timing is given in the Kilsyth-BCM interface specification,
-section 9.2.
+``rst_n`` is asynchronous and active low. It asserts the reset of every domain
+at once, and each domain releases it two edges of its own clock after
+``rst_n`` rises, so a domain whose clock is stopped stays in reset until that
+clock runs. The core then clears the directory, and ``cmd_ready`` rises at
+most 270 ``core_clk`` cycles and 4 ``bus_clk`` cycles after the release. Every
+simulation held ``rst_n`` low for 100 ns or more.
 
-5. Servo inputs
-===============
+The outputs during reset are listed below.
 
-``servo_pos`` and ``servo_strobe`` are asynchronous, with the timing given in
-the interface specification, section 2. The strobe's minimum high and low times
-let the chip's two-flop synchronizer see every strobe at 133 MHz.
+======================  =========  ==============================================
+Output                  In reset   Checked by
+======================  =========  ==============================================
+``cmd_ready``           low        testbench, four-state reset check
+``res_valid``           low        testbench, four-state reset check
+``bist_done``           low        four-state reset check
+``bist_fail``           low        four-state reset check
+``spi_miso``            low        testbench, four-state reset check
+``res_data[7:0]``       low        RTL only, sampled by no check
+======================  =========  ==============================================
 
-6. Straps and test
-==================
+4. Pin timing
+=============
 
-``scan_mode`` and ``bist_mode`` are tied low on a board. A tester changes them
-only while ``rst_n`` is low. The self-test sequence is given in the interface
-specification, section 10.2.
+4.1 Command and result buses
+----------------------------
 
-In scan mode the eight chains enter at ``cmd_data[7:0]`` and leave at
-``res_data[7:0]``, shifting on ``core_clk`` at 25 MHz while ``scan_en`` is high.
-The inputs need the bus pin timing against ``core_clk``, and the outputs are
-valid 12 ns after its edge. The tester holds ``rst_n`` high and ``spi_cs_n``
-low while it shifts. The layout flow writes the chain lengths and their
-order to ``scan_chains.txt`` in its build folder.
+Both byte buses are system-synchronous to ``bus_clk``, and their budgets are
+taken at the pins against the clock at its own pin. The budgets are listed
+below.
+
+===========================================  ================================================
+Pins                                         Requirement
+===========================================  ================================================
+``cmd_data[7:0]``, ``cmd_valid``,            change between 2 ns and 10 ns after a rising
+``res_ready`` (inputs)                       edge, which gives the chip 10 ns of setup and
+                                             2 ns of hold
+``cmd_ready``, ``res_data[7:0]``,            valid within 12 ns of a rising edge into 10 pF,
+``res_valid`` (outputs)                      and held until the next rising edge (0 ns hold)
+===========================================  ================================================
+
+The handshakes of the two buses are given in the Kilsyth-BCM interface
+specification, sections 4 and 5.
+
+4.2 SPI port
+------------
+
+The SPI port is a mode 0 slave at up to 20 MHz. Its budgets, from the
+interface specification, section 9.2, are listed below.
+
+==============  =============================================================
+Pin             Requirement
+==============  =============================================================
+``spi_mosi``    valid from 10 ns before to 10 ns after each rising edge of
+                ``spi_sck``
+``spi_cs_n``    falls 25 ns or more before the first rising edge, rises 25 ns
+                or more after the last falling edge, and stays high for at
+                least 100 ns between frames
+``spi_miso``    valid within 20 ns of each falling edge of ``spi_sck`` into
+                10 pF, which leaves 5 ns for the board and the master's setup
+==============  =============================================================
+
+``spi_miso`` is driven in every mode, and it is low between frames and in
+reset (interface specification, section 9.4). The SPI link is therefore
+point-to-point. On a board where several devices share one MISO line, the
+chip's ``spi_miso`` must reach that line through an external three-state
+buffer that is enabled while its ``spi_cs_n`` is low. The delay of that
+buffer counts against the 5 ns left for the board.
+
+4.3 Servo inputs
+----------------
+
+``servo_pos`` and ``servo_strobe`` are asynchronous. ``servo_pos`` must be
+stable from 10 ns before the strobe rises until it falls, and the strobe must
+stay high and low for at least 30 ns each, which lets the chip's two-flop
+synchronizer see every strobe at 133 MHz.
+
+5. Straps and test modes
+========================
+
+5.1 Straps
+----------
+
+``scan_mode``, ``bist_mode`` and ``scan_en`` are tied low on a board.
+``scan_en`` drives the shift enable of every scan register directly, so it
+must be low in functional operation as well. A tester changes ``scan_mode``
+and ``bist_mode`` only while ``rst_n`` is low. The modes are given in the
+interface specification, section 3.3.
+
+5.2 Scan
+--------
+
+In scan mode every register except the first stages of the synchronizers is
+in one of eight chains, 918 or 919 registers long in the layout of signoff-2,
+with two lockup latches. Chain i enters at ``cmd_data[i]`` and leaves at
+``res_data[i]``, and the layout flow writes the lengths and order of the
+chains to ``scan_chains.txt`` in its build folder. The tester conditions are
+listed below.
+
+======================================  ========================================
+Pin                                     Level during shift and capture
+======================================  ========================================
+``scan_mode``                           high, raised while ``rst_n`` is low
+``rst_n``                               high, changed only between patterns
+``spi_cs_n``                            low
+``scan_en``                             high to shift, low for a capture edge
+``core_clk``                            25 MHz at most
+``bus_clk``, ``spi_sck``                not used
+``cmd_valid``, ``res_ready``,           held still around each capture edge
+``spi_mosi``, ``servo_pos``,
+``servo_strobe``, ``bist_mode``
+======================================  ========================================
+
+``spi_cs_n`` must be low because it clears the SPI registers directly in
+scan mode as well. With it high, the chains that hold them shift constants.
+``cmd_data`` and ``scan_en`` need the bus pin timing against the rising edge
+of ``core_clk``, and ``res_data`` is valid 12 ns after that edge. The other
+outputs are bounded to 20 ns and are strobed after they settle. ``spi_miso``
+shows a scan cell on the falling edge of ``core_clk`` (interface
+specification, section 11), and a tester that does not model it masks it.
+
+5.3 Memory self-test
+--------------------
+
+The tester sequence is given in the interface specification, section 10.2.
+``core_clk`` runs at 133 MHz and ``bus_clk`` need not run. The results can be
+read over SPI at up to 20 MHz while ``bist_mode`` is still high, because the
+SPI port stays on ``spi_sck`` and out of reset in self-test. On the routed
+netlist ``bist_done`` rose 17,930 cycles after the release of ``rst_n``,
+against 18,500 allowed, and ``BIST_CYCLES`` read 17,926. No pad meets the
+7.5 ns core period into 10 pF, so ``bist_done`` and ``bist_fail`` are bounded
+to 15 ns and read by the tester long after they settle.
+
+6. Hand-off views
+=================
+
+This section will list the views handed to integration (GDS, LEF, Liberty,
+netlists, SPEF and SDC) with their make targets, corners and modes.
+
+7. Memory self-test pattern
+===========================
+
+7.1 Sequence
+------------
+
+The memory self-test pattern runs the tester sequence of the interface
+specification, section 10.2, as a cycle-based pattern of 21,602 tester cycles
+of 7.5 ns (162 us). It is generated by ``make pattern-generate`` from a
+simulation of the routed netlist with the bench's SRAM models under the macro
+names, and is written to ``build/pattern/kilsyth_bist.pat`` (``PATTERN_OUT``
+sets the folder). Cycles are counted from 1 at the first row of the pattern.
+
+The pattern is made of the phases below.
+
+=============  ===============  ===================================================
+Phase          Cycles           Content
+=============  ===============  ===================================================
+reset          1 to 16          ``rst_n`` low, ``bist_mode`` high, ``scan_mode``
+                                and ``scan_en`` low, ``core_clk`` running
+self-test      17 to 18,534     ``rst_n`` released in cycle 17, ``bist_done``
+                                masked over its window (section 7.3)
+reads          18,535 to        11 SPI reads: ``BIST_CYCLES``, then
+               21,570           ``BIST_RESULT_0`` to ``BIST_RESULT_9``
+functional     21,571 to        ``rst_n`` low, ``bist_mode`` lowered in its
+               21,602           second cycle, ``rst_n`` released in cycle 21,587,
+                                ``bist_done`` and ``bist_fail`` low
+=============  ===============  ===================================================
+
+The straps keep their levels from the first cycle, and change only while
+``rst_n`` is low. ``bus_clk``, the command bus inputs and the servo inputs are
+held low throughout. The outputs are compared in all cycles except where
+sections 7.2 and 7.3 mask them. ``cmd_ready``, ``res_valid`` and ``res_data``
+are expected low, because the bus domain is held in reset while
+``bist_mode`` is high and ``bus_clk`` does not run after it is lowered.
+
+7.2 Tester cycle and waveforms
+------------------------------
+
+One tester cycle is one ``core_clk`` period at 133 MHz. The waveforms that the
+replay uses are listed below, in ns from the start of a cycle.
+
+==================  ===============  ==============================================
+Pin                 Format           Timing
+==================  ===============  ==============================================
+``core_clk``        return to zero   1 is a pulse, high from 3.75 to 7.5 ns
+other inputs        non-return       driven at 0 ns
+outputs             window strobe    compared at 7.0 ns
+==================  ===============  ==============================================
+
+``spi_sck`` is an ordinary pattern pin, low for 4 cycles and high for 4
+(60 ns, 16.7 MHz), because 50 ns is not a whole number of tester cycles. A
+read frame starts when ``spi_cs_n`` falls at the start of the low phase of
+bit 1, and ``spi_mosi`` changes with each falling edge of ``spi_sck``. After
+the 32nd bit ``spi_sck`` stays low for 4 cycles before ``spi_cs_n`` rises, and
+``spi_cs_n`` stays high for 16 cycles between frames.
+
+The SPI timing that results is compared with the interface specification,
+section 9.2, in the table below.
+
+=================================================  ========  ===========
+Parameter                                          Pattern   Required
+=================================================  ========  ===========
+``spi_sck`` period                                 60 ns     50 ns min
+``spi_mosi`` setup and hold to a rising edge       30 ns     10 ns min
+``spi_cs_n`` fall to the first rising edge         30 ns     25 ns min
+last falling edge to ``spi_cs_n`` rise             30 ns     25 ns min
+``spi_cs_n`` high between frames                   120 ns    100 ns min
+falling edge to the first ``spi_miso`` compare     29.5 ns   20 ns min
+=================================================  ========  ===========
+
+``spi_miso`` is masked for the first three cycles of each bit and after
+each rise of ``spi_cs_n``, and compared in the other five cycles of each bit.
+A bit is taken in the cycle before the rising edge of ``spi_sck``, as the
+master would take it. In the first 16 bits of a frame (address and turnaround
+bytes), between frames and in reset ``spi_miso`` is expected low, as the
+interface specification, section 9.4, gives for the push-pull pad. It is
+masked over the four cycles after the last falling edge of a frame.
+
+7.3 Self-test window
+--------------------
+
+March C- takes one cycle for each of its 10 operations on the 256 words of a
+memory in each of the 7 backgrounds, so ``bist_done`` cannot rise earlier than
+17,920 cycles after the release of ``rst_n``. The interface specification
+bounds it to 18,500 cycles. An output may follow the ``core_clk`` edge by up
+to 15 ns (section 5.3), which is two tester cycles, so a rise in the last
+allowed cycle can first be seen two cycles later. Counting the release cycle
+as 1, ``bist_done`` is therefore expected low up to cycle 17,919, masked from
+17,920 to 18,502 and expected high from 18,503 on. In pattern cycles the
+window runs from 17,936 to 18,518.
+
+``bist_fail`` is valid only while ``bist_done`` is high, so it is masked
+until the window closes and expected low after it. The same two cycles of
+lag mask ``bist_done`` and ``bist_fail`` after ``rst_n`` falls, and every
+output in the first three cycles of the pattern.
+
+On the routed netlist ``bist_done`` rose 17,930 cycles after the release,
+10 cycles into the window and 570 cycles before its end. ``BIST_CYCLES`` is
+counted inside the controller after the reset synchronizer, so its expected
+value does not depend on the output lag or on the cycle in which the release
+is seen.
+
+7.4 File format
+---------------
+
+The pattern is plain text. A ``#`` starts a comment, which runs to the end of
+the line. The header lines are listed below.
+
+===========  ======================================================================
+Keyword      Value
+===========  ======================================================================
+``format``   ``kilsyth-pattern 1``
+``period``   tester cycle in ns, 7.5
+``inputs``   the 27 input pins in column order
+``outputs``  the 13 output pins in column order
+===========  ======================================================================
+
+Every other line is a vector of three fields: a repeat count, a string of
+input codes and a string of output codes, one character per pin in the order
+of the header. A vector applies to as many cycles as its repeat count. Its
+comment holds the number of its first cycle and a label that names the phase,
+or the register and frame bit (``BIST_RESULT_3 data 7``, for example). The
+codes are listed below.
+
+=====  =======  ==========================================================
+Code   Field    Meaning
+=====  =======  ==========================================================
+0      inputs   drive low (``core_clk``: no pulse)
+1      inputs   drive high (``core_clk``: one pulse)
+L      outputs  expect low
+H      outputs  expect high
+X      outputs  mask, no compare
+=====  =======  ==========================================================
+
+The column order of the pins is given below. Buses are listed from the most
+significant bit down.
+
+=======  ========  ============================================================
+Field    Columns   Pins
+=======  ========  ============================================================
+inputs   1 to 9    ``core_clk``, ``bus_clk``, ``spi_sck``, ``rst_n``,
+                   ``bist_mode``, ``scan_mode``, ``scan_en``, ``spi_cs_n``,
+                   ``spi_mosi``
+inputs   10 to 18  ``cmd_valid``, ``cmd_data[7:0]``
+inputs   19 to 27  ``res_ready``, ``servo_strobe``, ``servo_pos[6:0]``
+outputs  1 to 5    ``bist_done``, ``bist_fail``, ``spi_miso``, ``cmd_ready``,
+                   ``res_valid``
+outputs  6 to 13   ``res_data[7:0]``
+=======  ========  ============================================================
+
+7.5 Expected data
+-----------------
+
+Each read sends {1, address} on ``spi_mosi`` followed by 24 low bits. The
+register map is given in the interface specification, section 9.3. The data
+that the pattern expects of a good die is listed below.
+
+==================================  ============  ========  ==================
+Register                            Address       Data      Meaning
+==================================  ============  ========  ==================
+``BIST_CYCLES``                     0x0F          0x4606    17,926 cycles
+``BIST_RESULT_0`` to ``_9``         0x10 to 0x19  0x8000    done, no failure
+==================================  ============  ========  ==================
+
+On a failing die the datalog shows the failing cycles of ``spi_miso`` in the
+data bits of the reads, whose labels name the register and bit. Memory k is
+bank k for k from 0 to 7, the free map for 8 and the hit list for 9. A
+failed memory reads bit 15 and bit 14 high and its first failing address in
+bits 7 to 0, and the compare of ``bist_fail`` fails from cycle 18,519 on.
+
+7.6 Replay
+----------
+
+A replay bench reads the pattern, drives the inputs of the netlist with the
+waveforms of section 7.2 and compares the outputs under the mask. It lists
+every mismatch, decodes each read from the driven ``spi_sck`` and
+``spi_mosi``, and names the memory and first failing address of any
+``BIST_RESULT_k`` read that differs from its expected data. ``make pattern``
+generates the pattern and runs the three replays below, and
+``make pattern-rtl`` replays the pattern on the RTL.
+
+The results on the routed netlist laid out before commit 3a43f6c, and on
+the RTL of that commit, are listed below.
+
+=========================  ==================================  =====================================
+Replay                     Must                                Result
+=========================  ==================================  =====================================
+pattern on the RTL         pass                                pass, no mismatch
+pattern on the netlist     pass                                fail, 18,706 mismatches, all on
+                                                               ``spi_miso`` (z against L)
+one expected bit flipped   fail at that bit alone              fail at cycle 18,786, ``BIST_CYCLES``
+                                                               bit 0, and no other new mismatch
+fault in every memory      fail, each memory reported at its   fail, 10 memories reported at the
+                           first failing address               injected addresses, and ``bist_fail``
+=========================  ==================================  =====================================
+
+That netlist still has the three-state ``spi_miso`` pad, which
+floats while ``spi_cs_n`` is high, so its replay fails until the push-pull
+pad is laid out. Its data bits and every other pin match the pattern. The
+fault replay injects the fault classes of the self-test bench (stuck-at,
+transition, idempotent and inversion coupling, address decoder and intra-word
+coupling), one per memory, with each class in at least one memory.
+
+7.7 Left to the tester program
+------------------------------
+
+The pattern holds logic levels and cycles only. The items below are set by
+the tester program.
+
+=====================  ========================================================
+Item                   Requirement
+=====================  ========================================================
+levels                 supplies of section 2.1, input and output levels from
+                       the kit's pad data, and the 10 pF load of section 1
+timing set             the edges of section 7.2 or others that keep the input
+                       changes ahead of the ``core_clk`` rise and strobe the
+                       outputs late in the cycle
+``core_clk`` source    the pattern pin, or a clock locked to the tester cycle
+                       with its rising edge in the second half of the cycle
+``bus_clk`` source     none, held low
+power-up               section 2.2, before the first cycle of the pattern
+=====================  ========================================================
+
+The replay ran with zero-delay cell models, so the masks of sections 7.2 and
+7.3 rest on the output bounds of sections 4.2 and 5.3 and were not checked in
+a simulation with delays.
+
+8. Not checked
+==============
+
+The items below were not checked, or were checked only in part.
+
+============================  ===================================================
+Item                          State
+============================  ===================================================
+push-pull ``spi_miso`` pad    the RTL change of commit 3a43f6c is not yet laid
+                              out, so the figures of signoff-2 are those of the
+                              three-state pad, and signoff-3 will judge the new
+                              one
+gate-level simulation         the scan shift, reset and self-test checks and
+                              the sign-off command's netlist runs all use
+                              zero-delay cell models, so timing rests on
+                              static analysis alone
+scan capture                  not simulated, and no scan pattern set or fault
+                              coverage figure exists
+extra design rules            the kit's extra decks are left out in the release
+                              configuration. In the first whole run three of
+                              the six ended with no marker, and three had not
+                              ended after 53 minutes
+memories and pad cells        black boxes in DRC and LVS. The 687 Pad.fR
+                              markers where a bond pad meets its pad cell are
+                              not counted
+antennas                      the inputs of the pad cells and bond pads carry
+                              no antenna values in their LEF
+current density               the worst VSS Metal1 rail of signoff-2 ran at
+                              0.985 of the limit at the typical corner's power,
+                              and the fast corner's power is used from
+                              signoff-3 on
+static drop                   static only, with ideal supplies at the pads and
+                              the pads' own current left out. IOVDD and IOVSS
+                              were not analysed
+power                         activity from a simulation without delays, so
+                              glitch power is left out
+board-facing pads             their load is held to the delay tables, and their
+                              slew is not judged
+package and board             no package or bond-wire model, and no analysis of
+                              the ten bus outputs switching together at 16 mA
+supplies                      sequencing, the state of the pins at power-up,
+                              ESD and latch-up beyond the kit's pad cells
+fill                          not read back into timing
+RC corners                    the kit's extraction rules are nominal only, and
+                              the max and min corners scale their capacitance
+                              by 1.12 and 0.88
+crossings                     checked for structure. Gray coding, pulse widths
+                              and the stability of held data are left to the
+                              testbench
+reset                         the routed-netlist reset check runs with both
+                              straps low and sends no SPI frame, and pulses
+                              shorter than 100 ns were not simulated
+============================  ===================================================

@@ -38,7 +38,7 @@ Pin                 Dir  Edge   Domain  Function
 ``spi_sck``         in   north  --      SPI clock, mode 0, up to 20 MHz
 ``spi_cs_n``        in   north  SPI     SPI chip select, active low
 ``spi_mosi``        in   north  SPI     SPI data in
-``spi_miso``        out  north  SPI     SPI data out, high impedance while ``spi_cs_n`` is high
+``spi_miso``        out  north  SPI     SPI data out, driven low while ``spi_cs_n`` is high
 ``rst_n``           in   north  async   chip reset, active low
 ``bist_mode``       in   north  static  memory self-test strap
 ``bist_done``       out  north  core    self-test finished
@@ -48,6 +48,10 @@ Pin                 Dir  Edge   Domain  Function
 ``scan_en``         in   south  core    scan shift enable
 ``scan_mode``       in   south  static  scan test strap
 ==================  ===  =====  ======  =======================================================
+
+Every output is a push-pull driver, ``spi_miso`` included, and no pin is ever
+three-state. The pad cells and the board load are given in the Kilsyth-BCM
+integration notes, section 1.
 
 The servo inputs are asynchronous. ``servo_pos`` must be stable from 10 ns
 before ``servo_strobe`` rises until the strobe falls, and the strobe must stay
@@ -92,7 +96,8 @@ core       every command, pass and record in flight is dropped, the directory is
            registers return to their reset values
 bus        the command byte being assembled and the result byte being sent are
            dropped; the command FIFO and the hit list are emptied
-SPI        the frame in progress is dropped and no register access is made
+SPI        the frame in progress is dropped, no register access is made and
+           ``spi_miso`` is driven low
 =========  =========================================================================
 
 No port accepts a transfer while the logic behind it is in reset or
@@ -103,11 +108,11 @@ reset is therefore not taken; it is taken once ``cmd_ready`` rises, which
 happens at most 270 ``core_clk`` cycles and 4 ``bus_clk`` cycles after the
 release.
 
-``spi_cs_n`` high clears only the SPI bit counter and shift register. The SPI
-request and its held address and data are reset by ``rst_n`` alone. A frame cut
-short by ``spi_cs_n`` before its last bit has no effect, except that a read
-whose address byte was complete may have read the register (no register has a
-read side effect).
+``spi_cs_n`` high clears only the SPI bit counter, the shift register and the
+register that drives ``spi_miso``. The SPI request and its held address and
+data are reset by ``rst_n`` alone. A frame cut short by ``spi_cs_n`` before its
+last bit has no effect, except that a read whose address byte was complete may
+have read the register (no register has a read side effect).
 
 3.3 Modes
 ---------
@@ -133,9 +138,10 @@ an undefined state until the next reset.
 
 With ``bist_mode`` high the core engine and the bus domain are held in reset,
 so ``cmd_ready`` and ``res_valid`` stay low. The SPI port and the register file
-stay in operation on ``spi_sck``, so the self-test results can be read while
-``bist_mode`` is still high. Functional operation after the self-test needs a
-reset with ``bist_mode`` low.
+stay in operation on ``spi_sck`` and are not held in reset, so the self-test
+results can be read while ``bist_mode`` is still high, with ``spi_miso`` as in
+functional operation (section 9.4). Functional operation after the self-test
+needs a reset with ``bist_mode`` low.
 
 4. Command bus
 ==============
@@ -454,8 +460,8 @@ The two frames carry the bytes below.
 =======  ==========================================  ==========================================
 Frame    Bytes on ``spi_mosi``                       Bytes on ``spi_miso``
 =======  ==========================================  ==========================================
-write    {0, addr}, data[15:8], data[7:0]            don't care
-read     {1, addr}, three bytes of any value         don't care, turnaround, data[15:8],
+write    {0, addr}, data[15:8], data[7:0]            0x00, 0x00, don't care
+read     {1, addr}, three bytes of any value         0x00, 0x00 (turnaround), data[15:8],
                                                      data[7:0]
 =======  ==========================================  ==========================================
 
@@ -464,6 +470,10 @@ The turnaround byte of a read covers the transfer of the request into the core
 and of the data back. ``spi_cs_n`` must stay high for at least 100 ns between
 frames.
 
+``spi_miso`` is held low while ``spi_cs_n`` is high and changes first on the
+frame's first falling edge of ``spi_sck``. The first 16 bits of every frame
+are therefore 0, whatever the previous frame ended with.
+
 9.2 Pin timing
 --------------
 
@@ -471,9 +481,10 @@ The SPI timing below is derived from mode 0 at 20 MHz (50 ns period). The
 master changes ``spi_mosi`` on the falling edge, half a period before the
 sampling edge, so the chip needs ``spi_mosi`` valid 10 ns before the rising
 edge and held 10 ns after it. The master samples ``spi_miso`` on the rising
-edge, so the chip drives it within 20 ns of the falling edge, leaving 5 ns for
-the board and the master's setup. ``spi_cs_n`` must fall at least 25 ns before
-the first rising edge and rise at least 25 ns after the last falling edge.
+edge, so the chip drives it into the 10 pF board load within 20 ns of the
+falling edge, leaving 5 ns for the board and the master's setup. ``spi_cs_n``
+must fall at least 25 ns before the first rising edge and rise at least 25 ns
+after the last falling edge.
 
 9.3 Register map
 ----------------
@@ -507,6 +518,34 @@ Address  Name                   Access     Reset   Content
 ``FREE_PAGES``, ``FREE_SLOTS`` and ``DIRTY_EXTENTS`` are exact once the pass
 that changed them has ended. Memory k is bank k for k from 0 to 7, the free map
 for k = 8 and the hit list for k = 9.
+
+9.4 MISO in each mode
+---------------------
+
+``spi_miso`` is a push-pull output and is driven in every mode. Its level
+under each condition is listed below.
+
+=====================================  =========================================================
+Condition                              ``spi_miso``
+=====================================  =========================================================
+``rst_n`` low, any mode                low, from the fall of ``rst_n`` without a clock edge
+``spi_cs_n`` high, functional or       low, from the rise of ``spi_cs_n`` without a clock
+self-test mode                         edge
+frame in progress, functional or       the bits of section 9.1, changing on the falling edge
+self-test mode                         of ``spi_sck``
+scan mode, ``rst_n`` high              the SPI output register, a scan cell clocked on the
+                                       falling edge of ``core_clk`` (section 11)
+=====================================  =========================================================
+
+In self-test mode the SPI port stays on ``spi_sck`` and is not held in reset by
+``bist_mode``, so frames behave as in functional operation. After ``rst_n``
+rises, the SPI domain leaves reset on the first two rising edges of
+``spi_sck``, which fall inside the first frame, and ``spi_miso`` is low
+through them.
+
+Because ``spi_miso`` is never released, the SPI link is point-to-point. A
+shared MISO line needs an external buffer, as the Kilsyth-BCM integration
+notes, section 4.2, give.
 
 10. Memory self-test
 ====================
@@ -552,4 +591,11 @@ order are written by the layout flow.
 During shift and capture ``rst_n`` must be high and ``spi_cs_n`` low. The SPI
 bit counter and shift register are cleared by ``spi_cs_n`` directly, in scan
 mode as well, so with ``spi_cs_n`` high the chain that holds them shifts
-nothing.
+nothing. The register that drives ``spi_miso`` is released from that clear in
+scan mode and is reset by ``rst_n`` alone.
+
+The register that drives ``spi_miso`` is a scan cell on the falling edge of
+``core_clk``. In scan mode ``spi_miso`` therefore shows the chain data that
+passes through that cell during shift, and bit 15 of the SPI shift register
+after a capture edge. Its place in the chains follows the layout, so a tester
+that does not model it masks ``spi_miso``.

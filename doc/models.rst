@@ -230,7 +230,10 @@ mark queue holds one entry.
 ==================
 
 Each counterexample is given with the variant that produces it, followed by a
-directed case for the chip testbench.
+directed case for the chip testbench. The cases of sections 5.4 to 5.7 stand
+in the benches, 5.4 in bench run ``writes`` (case R1), 5.5 in the engine unit
+bench, and 5.6 and 5.7 in the scan race case of the allocator unit bench. The
+cases of sections 5.1 to 5.3 and 5.8 have no directed case in the benches.
 
 5.1 Ordering by pages alone, fill overtakes destage
 ---------------------------------------------------

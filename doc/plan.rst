@@ -213,9 +213,10 @@ servo position    pins to core  two-flop synchronizer of the strobe, held data
 ``rst_n`` asserts every domain's reset asynchronously, and each domain releases
 it through its own two-flop synchronizer. The engine and the bus domain are
 also held in reset while ``bist_mode`` is high. The register file, the
-self-test and the SPI port are reset by ``rst_n`` alone. In scan mode every
-reset synchronizer passes ``rst_n`` through, so resets are controlled from the
-pin during capture.
+self-test and the SPI port are reset by ``rst_n`` alone, except that
+``spi_cs_n`` high also clears the SPI bit counter, shift register and MISO
+register directly. In scan mode every reset synchronizer passes ``rst_n``
+through, so resets are controlled from the pin during capture.
 
 3.4 Timing modes
 ----------------
@@ -447,3 +448,24 @@ The 53% side governs, and the core is that side rounded up to a whole
 number of 30.24 um steps ("Kilsyth-BCM layout", section 1.1, derives both
 sides). The core's south-west corner stands at (340.32, 340.20) um on the
 die.
+
+One RTL change has been made since the freeze, in commits 3a43f6c and 70b086a. The second
+whole sign-off run (signoff-2, commit 01c26ed) left the electrical check open
+on the ``spi_miso`` pad in every mode and corner, as below.
+
+.. code-block:: text
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst
+   u_pad_spi_miso/pad 1.025e+04 fF (at most 1e+04)
+
+The 10 pF board load and the 0.25 pF of the pad net exceed the 10 pF delay
+tables of every three-state pad of the kit. ``spi_miso`` was therefore moved to
+the push-pull ``sg13g2_IOPadOut16mA``, whose tables reach 15 pF like those of
+the bus outputs, and its output enable was removed from the SPI port, the core
+and the pad ring. The MISO register is cleared asynchronously while the SPI
+domain is in reset or no frame has started, so the pin is driven low between
+frames and in reset, and the first bit of a frame is 0. A rising-edge flop
+cleared by ``spi_cs_n`` marks the start of a frame and releases that clear on
+the frame's first rising edge, because ``spi_cs_n`` may change as late as the
+falling edge that clocks the MISO register. The SPI link
+is point-to-point as a result (interface specification, section 9.4).

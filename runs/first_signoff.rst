@@ -42,7 +42,8 @@ ir            PASS     VDD 1.06%, VSS 0.97% static drop, pads as the only source
 lvs           PASS     26 of 26, memories and pad cells as black boxes
 parasitics    PASS     3 of 3
 corners       PASS     15 of 15
-slack         PASS     60 of 60, all three modes at slow, typical and fast
+slack         PASS     60 of 60, setup +0.169 ns (``func``, slow), hold
+                       +0.053 ns (``shift``, fast)
 clocks        PASS     18 of 18
 electrical    FAIL     19 of 28, the ``spi_miso`` pad at 10.25 pF against 10 pF tables
 sdc           PASS     31 of 31
@@ -64,6 +65,10 @@ The DRC deck, with the density rules and the kit's extra rules, had not ended
 when this record was written, so the run gave no verdict and no ``record``
 figures. The density rules failed on an earlier GDS of the same flow (Activ
 31.5%, GatPoly 10.2% and Metal2 34.7% against minimums of 35%, 15% and 35%), as
-the routing record gives. The scan shift simulation, the four-state reset
+the routing record gives. The deck ended after this record was written and
+failed on the same three densities (Activ 31.53%, GatPoly 10.19%, Metal2
+34.82%) and on 25 windows of 800 um, as the record "Fill for the density
+rules" gives. Of the kit's six extra decks, three ended with no marker and
+three had not ended. The scan shift simulation, the four-state reset
 check, self-test fault injection on the routed netlist and the current density
 check, which the project's own scripts must make, do not exist yet.

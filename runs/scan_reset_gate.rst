@@ -61,9 +61,8 @@ high                pass            fail, no length, 555 mismatches
 low                 pass            pass, 918
 ==================  ==============  ===============================
 
-The tester conditions for scan mode in the integration notes, section 6, do
-not name ``spi_cs_n`` yet. Either that pin condition is added there, or the
-frame reset is held off by ``scan_mode`` in the RTL.
+The tester conditions for scan mode in the integration notes, section 5.2,
+now hold ``spi_cs_n`` low.
 
 3. Reset
 ========

@@ -19,7 +19,8 @@ configuration gives.
 =========
 
 The command ended as below. The only failing item is the ``spi_miso`` pad,
-which stands in the pending list.
+which stands in the pending list. It was answered after this run by the RTL
+change of commit 3a43f6c (design specification, section 9).
 
 .. code-block:: text
 
@@ -86,15 +87,15 @@ crossings                 20 of 21             22 of 22
 Activ, GatPoly density    31.5%, 10.2%         38.6%, 18.8%
 Metal1 current, VSS       1.12 of the limit    0.985 of the limit
 static drop VDD, VSS      1.06%, 0.97%         0.97%, 0.84%
-setup, hold slack         +0.73, +0.05 ns      +0.39, +0.06 ns
+setup, hold slack         +0.17, +0.05 ns      +0.39, +0.06 ns
 DRC                       not finished         0 markers
 ========================  ===================  ===================
 
 The reclaim fault was fixed in the RTL (commit 10094ae), the crossings by a
 listed entry for the bus inputs in ``func``, the density by the project's
 own fill (``runs/fill_density.rst``) and the current by pairing each VSS
-strap with its VDD strap (commit ab33107). The setup slack fell from
-+0.73 to +0.39 ns with the new netlist, and stays above zero at every corner.
+strap with its VDD strap (commit ab33107). The setup slack rose from
++0.17 to +0.39 ns with the new netlist, and stays above zero at every corner.
 
 4. Not checked
 ==============
