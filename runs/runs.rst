@@ -20,7 +20,7 @@ route-4     e665dea  final DEF        +0.31    0.0      +0.07    0         0    
 route-5     170b4a8  GDS              +0.12    0.0      +0.08    0         0     0.86 cells  route_signoff
 route-6     e19fa31  GDS              +0.19    0.0      +0.06    0         0     0.86 cells  route_signoff
 route-7     60779ac  GDS              +0.17    0.0      +0.05    1         0     0.86 cells  route_signoff
-signoff-1   a12347e  sign-off         +0.73    0.0      +0.05    0         n/f   0.86 cells  first_signoff
+signoff-1   a12347e  sign-off         +0.17    0.0      +0.05    0         n/f   0.86 cells  first_signoff
 route-8     86b8985  GDS              +0.29    0.0      +0.12    0         0     0.87 cells  second_signoff
 route-9     ab33107  GDS              +0.42    0.0      +0.12    0         0     0.87 cells  second_signoff
 signoff-2   01c26ed  sign-off         +0.39    0.0      +0.06    0         0     0.87 cells  second_signoff
@@ -31,11 +31,13 @@ when the record was written.
 
 Route-8 rebuilt the layout on the frozen RTL, route-9 with the grid's VSS
 straps paired with the VDD straps, and signoff-2 judged route-9 with the
-project's own fill. The WNS and hold figures of the route rows are the ECO
-stage's, and those of the sign-off rows the command's. The overflow column
-counts tracks beyond the physical capacity; the global router's count
-against its adjusted capacity was 5,660 on route-9, all on edges with free
-tracks. The gate-level scan, reset and self-test simulations have records
-of their own (scan_reset_gate, self_test_gate), and the fill has one
+project's own fill. The WNS and hold figures of route-8 and route-9 are the
+ECO stage's, those of route-1 to route-7 and of the sign-off rows the
+command's. The overflow column gives the gcell edges that global routing
+left over their free tracks after repair. The router's own count of tracks
+over its adjusted capacity was 5,660 on route-9 and 12,438 on route-7, and
+the record global_route_overflow reads where it lies and what it means for
+detailed routing. The gate-level scan, reset and self-test simulations have
+records of their own (scan_reset_gate, self_test_gate), and the fill has one
 (fill_density). ``runs/signoff.csv`` holds the figures of signoff-2, as the
 sign-off command's ``--record`` wrote them.
