@@ -16,9 +16,11 @@ JOBS        ?= 4
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 include tools/sim.mk
 include tools/gate_sim.mk
 include tools/bist_gate.mk
+include tools/pattern.mk
 include model/murphi/model.mk
 
 .DEFAULT_GOAL := ci
@@ -59,10 +61,12 @@ unit-tests: unit-ports unit-alloc unit-engine unit-bist reset-x-rtl
 
 # The command judges the routed chip in every mode. The project's own checks
 # follow it whatever its verdict: the scan flush, the four-state reset and the
-# self-test with injected faults on the routed netlist, the floorplan and scan
-# targets, and the current density of the grid from the run's own currents.
+# self-test with injected faults on the routed netlist, the replays of the
+# tester's self-test pattern, the floorplan and scan targets, and the current
+# density of the grid from the run's own currents. The hand-off views are
+# written from the same routed database.
 .PHONY: signoff signoff-run own-checks
-signoff: route layout
+signoff: route layout handoff
 	$(MAKE) --no-print-directory -k signoff-run own-checks
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
@@ -72,7 +76,7 @@ SIGNOFF_ARGS ?=
 signoff-run:
 	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/kilsyth
 
-own-checks: scan-shift reset-x bist-gate check-targets check-current
+own-checks: scan-shift reset-x bist-gate pattern check-targets check-bond-map check-current
 
 # ----------------------------------------------------------------------------
 # Current density of the grid

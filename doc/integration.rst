@@ -9,8 +9,9 @@ Kilsyth-BCM is a flat IHP SG13G2 die of 2,464.80 um square in a 56-pin QFN.
 Each side carries ten signal pads and one pad each of VDD, VSS, IOVDD and
 IOVSS, on 70 um bond pads at a pitch of 126 um whose outer edges stand 70 um
 (south and west) or 70.8 um (north and east) inside the die edge. The bond
-map below is printed by ``scripts/bond_map.py`` from the pad order of the
-floorplan script and the pad cells of the top module. Pin 1 is the
+map below is printed by ``scripts/pad_list.py`` from the routed DEF
+(``make bond-map``), which also writes the pad list of section 6, and
+``make check-bond-map`` compares this table with the routed layout. Pin 1 is the
 northernmost pad of the west side, and pins are counted counter-clockwise.
 
 ===  =====  ================  ======================  =======================
@@ -279,8 +280,50 @@ to 15 ns and read by the tester long after they settle.
 6. Hand-off views
 =================
 
-This section will list the views handed to integration (GDS, LEF, Liberty,
-netlists, SPEF and SDC) with their make targets, corners and modes.
+Every view is written by the tools from the routed database that sign-off
+judged, with the same cell libraries, extraction rules and constraints. The
+views are placed in ``build/handoff`` and are not kept under version control.
+``make signoff`` writes them as well, and ``make handoff`` stops on a tool
+error and on a view that is missing or empty.
+
+The views are listed below.
+
+============  =====================================  =====================================
+Target        File                                   Corner or mode
+============  =====================================  =====================================
+``handoff``   ``kilsyth_top.gds``                    final layout with seal ring and fill
+``handoff``   ``kilsyth_top.lef``                    die outline, every pin on its bond
+                                                     pad in TopMetal2, obstructions
+``handoff``   ``kilsyth_top_slow_1p08V_125C.lib``    slow corner, maximum RC, ``func``
+``handoff``   ``kilsyth_top_typ_1p20V_25C.lib``      typical corner, nominal RC, ``func``
+``handoff``   ``kilsyth_top_fast_1p32V_m40C.lib``    fast corner, minimum RC, ``func``
+``handoff``   ``kilsyth_top.v``                      routed netlist without supply pins
+``handoff``   ``kilsyth_top.pg.v``                   routed netlist with supply pins
+``handoff``   ``kilsyth_top_max.spef``               maximum RC
+``handoff``   ``kilsyth_top_nom.spef``               nominal RC
+``handoff``   ``kilsyth_top_min.spef``               minimum RC
+``handoff``   ``kilsyth_top_func.sdc``               ``func``, clocks propagated
+``handoff``   ``kilsyth_top_mbist.sdc``              ``mbist``, clocks propagated
+``handoff``   ``kilsyth_top_shift.sdc``              ``shift``, clocks propagated
+``handoff``   ``kilsyth_top_pads.csv``               pad list with bond pad centres (um)
+                                                     and the supply domain of each
+                                                     supply pad
+``bond-map``  ``bond_map.rst``                       bond map of section 1
+============  =====================================  =====================================
+
+The netlists leave out bond pads, pad fill, corners, antenna diodes and filler
+cells, which carry no logic. The maximum and minimum SPEF are the nominal
+extraction with its capacitance scaled, as listed under RC corners in
+section 8. Each Liberty model is written in a session that loads only its own
+corner, because with several corners loaded the fast model took the slow
+corner's minimum periods.
+
+The memory self-test and scan modes have no Liberty model, because they are
+run only by a tester, which takes its timing from the mode's SDC and not from
+a model of the chip on a board. A Liberty cell also holds one set of arcs for
+each pin, and these modes time the same pins against other clocks and
+periods (``core_clk`` at 40 ns in shift), so their arcs cannot stand beside
+the functional ones.
 
 7. Memory self-test pattern
 ===========================
