@@ -405,6 +405,50 @@ module kilsyth_tb;
   // SPI port
   // ==========================================================================
 
+  // The SPI domain leaves reset on the second rising edge of spi_sck after
+  // rst_n rises. In scan mode its synchronizer passes rst_n through.
+  int spi_release_edges = 0;
+
+  always @(posedge spi_sck or negedge rst_n)
+    if (!rst_n)
+      spi_release_edges = 0;
+    else if (spi_release_edges < 2)
+      spi_release_edges++;
+
+  function automatic bit spi_in_reset();
+    return rst_n !== 1'b1 || (!scan_mode && spi_release_edges < 2);
+  endfunction
+
+  // spi_miso is low while the SPI domain is in reset and, outside scan mode,
+  // while spi_cs_n is high. It is sampled 5 ns after rst_n falls, and any
+  // change away from 0 in such a stretch fails once 5 ns have passed since
+  // it began. Judging starts 5 ns after the first frame ends, because from a
+  // random start a two-state simulator sees no edge on the asynchronous
+  // clear of the spi_miso register until then.
+  bit      miso_judged = 1'b0;
+  realtime miso_settled_ns = 0;
+
+  function automatic void check_miso_low();
+    if (!miso_judged || $realtime < miso_settled_ns || spi_miso === 1'b0)
+      return;
+    if (spi_cs_n === 1'b1 && !scan_mode)
+      bench.fail($sformatf("spi_miso is %b with spi_cs_n high", spi_miso));
+    else if (spi_in_reset())
+      bench.fail($sformatf("spi_miso is %b with the SPI domain in reset", spi_miso));
+  endfunction
+
+  always @(posedge spi_cs_n)
+    miso_settled_ns = $realtime + 5.0;
+
+  always @(negedge rst_n) begin
+    miso_settled_ns = $realtime + 5.0;
+    #5;
+    check_miso_low();
+  end
+
+  always @(spi_miso)
+    check_miso_low();
+
   // One process drives every frame, so that the simulator builds the frame
   // code once rather than at each of the many register accesses.
   bit        spi_request = 1'b0;
@@ -421,6 +465,10 @@ module kilsyth_tb;
       spi_mosi = spi_word[31 - i];
       #(SPI_HALF);
       spi_captured = {spi_captured[30:0], spi_miso === 1'b1};
+      if (miso_judged && i < 16 && spi_miso !== 1'b0)
+        bench.fail($sformatf("spi_miso is %b in bit %0d of a frame, expected low in the first 16", spi_miso, i));
+      else if (miso_judged && spi_in_reset() && spi_miso !== 1'b0)
+        bench.fail($sformatf("spi_miso is %b in bit %0d with the SPI domain in reset", spi_miso, i));
       if (four_state && i >= 16 && $isunknown(spi_miso))
         bench.fail($sformatf("spi_miso unknown in data bit %0d", i));
       spi_sck = 1'b1;
@@ -433,7 +481,8 @@ module kilsyth_tb;
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
     #5;
-    if (four_state && spi_miso !== 1'bz)
+    miso_judged = 1'b1;
+    if (spi_miso !== 1'b0)
       bench.fail($sformatf("spi_miso is %b with spi_cs_n high", spi_miso));
     #95;
     spi_request = 1'b0;
@@ -1461,6 +1510,34 @@ module kilsyth_tb;
       spi_write(REG_DESTAGE_THRESHOLD, 16'(100 + i));
       expect_register(REG_DESTAGE_THRESHOLD, 16'(100 + i), "back-to-back frames");
     end
+
+    // Frames that leave spi_miso high, whole and cut. PREFETCH_DEPTH at
+    // 0x03FF ends its read with ones, and spi_mosi sends ones after the
+    // address, so a register that kept its last bit would show a 1 in the
+    // first bit of the next frame.
+    set_register(REG_PREFETCH_DEPTH, 16'h03FF);
+    spi_frame({1'b1, REG_PREFETCH_DEPTH, 24'hFF_FFFF}, 32, 0, captured);
+    bench.check(captured[15:0] == 16'h03FF,
+                $sformatf("PREFETCH_DEPTH 0x%h read with ones on spi_mosi", captured[15:0]));
+    expect_register(REG_ID, CHIP_ID, "read after a frame that ends high");
+    spi_frame({1'b1, REG_PREFETCH_DEPTH, 24'hFF_FFFF}, 32, 28, captured);
+    bench.check(captured[11:0] == 12'h03F,
+                $sformatf("read of PREFETCH_DEPTH cut after bit 28 gave 0x%h", captured[11:0]));
+    expect_register(REG_ID, CHIP_ID, "read after a cut frame that ends high");
+
+    // Reset inside a read frame while spi_miso is high, at bit 28
+    fork
+      spi_frame({1'b1, REG_PREFETCH_DEPTH, 24'hFF_FFFF}, 32, 0, captured);
+      begin
+        #(56 * SPI_HALF + 10);
+        rst_n = 1'b0;
+      end
+    join
+    bench.check(captured[15:0] == 16'h03F0,
+                $sformatf("read of PREFETCH_DEPTH cut by reset gave 0x%h", captured[15:0]));
+    reset_chip(0);
+    expect_register(REG_PREFETCH_DEPTH, 16'd64, "PREFETCH_DEPTH after a reset inside a read");
+    use_quiet_settings();
     set_register(REG_DESTAGE_THRESHOLD, 4095);
     set_register(REG_PREFETCH_DEPTH, 64);
 

@@ -28,18 +28,6 @@ module sg13g2_IOPadOut16mA (
   assign pad = c2p;
 endmodule
 
-module sg13g2_IOPadTriOut16mA (
-  inout  iovdd,
-  inout  iovss,
-  inout  vdd,
-  inout  vss,
-  output pad,
-  input  c2p,
-  input  c2p_en
-);
-  assign pad = c2p_en ? c2p : 1'bz;
-endmodule
-
 module sg13g2_IOPadVdd (
   inout iovdd,
   inout iovss,

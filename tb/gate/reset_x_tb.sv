@@ -138,7 +138,7 @@ module reset_x_tb;
         high_in_reset[index]++;
       end
     end
-    if (spi_miso !== 1'bz) begin
+    if (spi_miso !== 1'b0) begin
       miso_from = cycle + 1;
       miso_bad++;
     end
@@ -207,7 +207,8 @@ module reset_x_tb;
                cycle_text(known_from[index]), unknown[index], pass ? "PASS" : "FAIL");
     end
     failures += miso_bad != 0;
-    $display("spi_miso z  %16s  %10s  %7d  %s", "", cycle_text(miso_from), miso_bad, miso_bad == 0 ? "PASS" : "FAIL");
+    $display("spi_miso    low from cycle %s, %0d samples not low  %s", cycle_text(miso_from), miso_bad,
+             miso_bad == 0 ? "PASS" : "FAIL");
 
     failures += sram_ports != SRAM_PORTS || sram_unknown != 0;
     $display("SRAM ports  %0d of %0d monitored, %0d unknown samples  %s", sram_ports, SRAM_PORTS, sram_unknown,

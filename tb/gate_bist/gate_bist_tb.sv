@@ -113,6 +113,9 @@ module gate_bist_tb;
     for (int i = 0; i < 32; i++) begin
       spi_mosi = word[31 - i];
       #(SPI_HALF);
+      if (i < 16 && spi_miso !== 1'b0) begin
+        report($sformatf("spi_miso is %b in bit %0d, expected low in the first 16", spi_miso, i));
+      end
       if (i >= 16) begin
         value = {value[14:0], spi_miso};
       end
@@ -124,7 +127,7 @@ module gate_bist_tb;
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
     #5;
-    if (spi_miso !== 1'bz) begin
+    if (spi_miso !== 1'b0) begin
       report($sformatf("spi_miso is %b with spi_cs_n high", spi_miso));
     end
     #95;
