@@ -4,10 +4,8 @@
 // ============================================================================
 
 // The signal pads are given as logic, not as Liberty cells, so that the
-// constants on scan_en and scan_mode reach the core through them. The
-// three-state pad drives 0 while disabled, on both sides alike, because the
-// checker takes no z. Supply pads hold no logic and are left to the job's
-// ignored cells.
+// constants on scan_en and scan_mode reach the core through them. Supply
+// pads hold no logic and are left to the job's ignored cells.
 
 module sg13g2_IOPadIn (
   input  pad,
@@ -21,12 +19,4 @@ module sg13g2_IOPadOut16mA (
   output pad
 );
   assign pad = c2p;
-endmodule
-
-module sg13g2_IOPadTriOut16mA (
-  input  c2p,
-  input  c2p_en,
-  output pad
-);
-  assign pad = c2p & c2p_en;
 endmodule
