@@ -130,6 +130,12 @@ export FILL_CELLS                    = sg13g2_fill_1 sg13g2_fill_2
 export ECO_SLEW_MARGIN               = 15
 export ECO_CAP_MARGIN                = 15
 
+# The nominal extraction is timed with its capacitance scaled at each corner,
+# as sign-off times it (maximum RC at slow, minimum at fast). With the nominal
+# wires at both corners a wire-loaded path to lane 7 read +0.46 ns in the ECO
+# and -0.017 ns in sign-off.
+export ECO_RC_SCALE                  = slow 1.12 fast 0.88
+
 # ------------------------------------------------------------------------------
 # Finishing
 # ------------------------------------------------------------------------------

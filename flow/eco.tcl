@@ -18,11 +18,17 @@ if {$mode eq "func"} {
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+set spef_scale [file normalize [file dirname [info script]]/../scripts/spef_scale.py]
+
 proc extract_wires {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$name.spef
-  read_spef $::env(RESULTS_DIR)/$name.spef
+  foreach {corner factor} $::env(ECO_RC_SCALE) {
+    set scaled $::env(RESULTS_DIR)/${name}_$corner.spef
+    puts [exec python3 $::spef_scale $::env(RESULTS_DIR)/$name.spef $scaled $factor]
+    read_spef -corner $corner $scaled
+  }
 }
 
 proc report_corners {label} {

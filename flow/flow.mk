@@ -44,6 +44,7 @@ GRT_INPUTS       = $(LAYOUT_DIR)/clock_tree.odb $(LAYOUT_DIR)/clock_tree.sdc \
 DRT_INPUTS       = $(LAYOUT_DIR)/global_route.odb $(LAYOUT_DIR)/global_route.sdc
 ECO_INPUTS       = $(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed.sdc \
                    $(addprefix $(PROJECT_DIR)/flow/,eco.tcl scan_timing.tcl) \
+                   $(PROJECT_DIR)/scripts/spef_scale.py \
                    $(addprefix $(PROJECT_DIR)/constraints/,func.sdc mbist.sdc)
 FINISH_INPUTS    = $(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/eco.sdc $(PROJECT_DIR)/flow/ports.tcl
 GDS_INPUTS       = $(LAYOUT_DIR)/final.def \
