@@ -34,18 +34,16 @@ add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 5.0 -spacings 2.0 
 # either core edge. With the nets half a pitch apart, the VSS rails ran 70 um
 # from the last strap to the east ring and carried more than the kit's DC
 # current density limit of Metal1 there.
-add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+#
+# The rails end at the core edge and are fed from the straps alone. Joined to
+# the ring, the rails of the lane channels carried ring current into the grid
+# beside the east pads, up to 1.13 times the Metal1 limit at the fast corner,
+# although the cells at their ends draw almost nothing.
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 2.0 -pitch 75.6 -offset 20.58 \
   -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -spacing 2.0 -pitch 75.6 -offset 20.58 \
   -extend_to_core_ring
-
-# One more pair stands between the last pair and the east ring. The lanes'
-# channels end there in strong buffers that drive the nets round the bank
-# column, and with the rails fed only from the ring 25 to 29 um away their
-# current passed the DC limit of Metal1 at the fast corner.
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 2.0 -pitch 75.6 -offset 1769.68 \
-  -number_of_straps 1 -extend_to_core_ring
 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
