@@ -136,6 +136,10 @@ export ECO_CAP_MARGIN                = 15
 # and -0.017 ns in sign-off.
 export ECO_RC_SCALE                  = slow 1.12 fast 0.88
 
+# Even so, the ECO's own extraction read one such path 61 ps better than
+# sign-off did, so setup is repaired to 0.1 ns in the ECO.
+export ECO_SETUP_MARGIN              = 0.1
+
 # ------------------------------------------------------------------------------
 # Finishing
 # ------------------------------------------------------------------------------
