@@ -134,7 +134,8 @@ below.
 ==========  ==========  ==========  ==========  ================================
 Layer       Use         Width (um)  Pitch (um)  Joined to
 ==========  ==========  ==========  ==========  ================================
-Metal1      rails       0.44        3.78        TopMetal1 at every strap
+Metal1      rails       0.44        3.78        TopMetal1 at every strap, not
+                                                the core ring
 Metal5      straps      2.0         20.0        Metal4 pins of the SRAMs below,
                                                 TopMetal1 above
 TopMetal1   straps      2.2         75.6        TopMetal2
@@ -150,8 +151,16 @@ stands 2 um beside its VDD strap, and the 23 pairs are centred on the core
 (first strap 20.58 um from the core edge), so the rails of both nets are fed
 within 21 um of either core edge. With the nets half a pitch apart, the last
 VSS strap stood 70 um from the east ring, and the VSS rails there carried up
-to 1.12 times the DC current limit of Metal1. Static drop and current
-density are given in section 8.1.
+to 1.12 times the DC current limit of Metal1.
+
+The rails end at the core edge and take their current from the straps alone.
+Joined to the ring, the rails of the lane channels beside the east pads
+carried ring current into the grid, 0.50 mA in one VSS rail at the fast
+corner (1.13 times the Metal1 limit), although the cells at their east ends
+draw under 1 nW each. A strap pair added between the last pair and the east
+ring only moved the worst rail to VDD, at 0.92 of the limit. Static drop and
+current density are given in section 8.1, and the run record "Grid current
+density at the fast corner" gives the three layouts.
 
 2. Scan
 =======
