@@ -47,7 +47,7 @@ the specification (or the reason for none) and the test or run that covers it.
        (interface section 6.7, commit 10094ae).
      - bench run ``reclaim`` (second chance, abandoned streams, and fills among
        the last 50 of 200 sustained misses), bench run ``destage`` (destages
-       forced among sustained reads), both passing in signoff-2
+       forced among sustained reads), both passing in signoff-3
    * - R4
      - Raising ``spi_cs_n`` reset the request toggle and made a false request,
        and the reset release swallowed the first bits of a frame.
@@ -87,7 +87,7 @@ the specification (or the reason for none) and the test or run that covers it.
      - Port B and the result port run on the bus-domain clock after its test
        multiplexer, which selects ``core_clk`` in self-test. The collar compares
        from the result port's capture register.
-     - sign-off timing of the routed chip in ``mbist`` (signoff-2), where the
+     - sign-off timing of the routed chip in ``mbist`` (signoff-3), where the
        port B paths are timed at 7.5 ns and pass, and the self-test on the
        routed netlist (port B cases)
    * - R9
@@ -95,7 +95,7 @@ the specification (or the reason for none) and the test or run that covers it.
      - minor
      - No change. The limit is a ceiling at twice the planned size, and the size
        is set by the lane count chosen at the first synthesis.
-     - the size check of every sign-off run (34,401 logic cells in signoff-2)
+     - the size check of every sign-off run (34,134 logic cells in signoff-3)
    * - R10
      - The background scan could cache a run from which pages had just been
        handed out.
@@ -121,7 +121,7 @@ the specification (or the reason for none) and the test or run that covers it.
      - No change in the limits. The specification derives the SPI pin timing
        (interface section 9.2) and the constraints hold it.
      - sign-off timing of the routed chip in ``func`` and ``mbist``
-       (signoff-2)
+       (signoff-3)
    * - R14
      - The die estimate left out the bond pads and seal ring.
      - minor
@@ -196,3 +196,14 @@ the specification (or the reason for none) and the test or run that covers it.
        reset, a low first bit of every frame, including a read after a frame
        that ended high), the four-state reset check, and the electrical check
        of signoff-3
+   * - F2
+     - The grid's current check, taken at the fast corner's workload power
+       (117.5 mW), found four VSS Metal1 pieces at 1.127 of the DC limit beside
+       the east VSS pad, on the layout of signoff-2.
+     - serious
+     - The Metal1 rails end at the core edge and are fed from the straps
+       alone, because the rails joined to the ring carried ring current into
+       the grid. Static drop and current density are judged at the fast
+       corner (layout section 1.5).
+     - ``make check-current`` in signoff-3 (worst 0.268, Metal1 0.178), and the
+       grid and ir checks of signoff-3

@@ -102,10 +102,11 @@ Supply     Pads  Nominal  Range            Feeds
 
 All 16 supply pads must be bonded. The core grid is fed through a core ring
 from one VDD and one VSS pad on every side, and the static drop was computed
-with those eight pads as its only sources. In signoff-2 it was 0.97% on VDD and
-0.84% on VSS, against 3% for each rail, and the drop of the package and board
-comes on top of it. Sign-off gave 93.6 mW at the typical corner for the
-testbench's workload run, and no separate figure for IOVDD.
+with those eight pads as its only sources. In signoff-3 it was 1.24% on VDD
+and 1.09% on VSS at the fast corner, against 3% for each rail, and the drop
+of the package and board comes on top of it. Sign-off gave 115.8 mW at the
+fast corner for the testbench's workload run, and no separate figure for
+IOVDD.
 
 2.2 Power-up
 ------------
@@ -237,7 +238,7 @@ interface specification, section 3.3.
 --------
 
 In scan mode every register except the first stages of the synchronizers is
-in one of eight chains, 918 or 919 registers long in the layout of signoff-2,
+in one of eight chains, 918 or 919 registers long in the layout of signoff-3,
 with two lockup latches. Chain i enters at ``cmd_data[i]`` and leaves at
 ``res_data[i]``, and the layout flow writes the lengths and order of the
 chains to ``scan_chains.txt`` in its build folder. The tester conditions are
@@ -507,25 +508,21 @@ every mismatch, decodes each read from the driven ``spi_sck`` and
 generates the pattern and runs the three replays below, and
 ``make pattern-rtl`` replays the pattern on the RTL.
 
-The results on the routed netlist laid out before commit 3a43f6c, and on
-the RTL of that commit, are listed below.
+The results on the routed netlist of signoff-3 (commit 6ebe744), and on
+its RTL, are listed below.
 
 =========================  ==================================  =====================================
 Replay                     Must                                Result
 =========================  ==================================  =====================================
 pattern on the RTL         pass                                pass, no mismatch
-pattern on the netlist     pass                                fail, 18,706 mismatches, all on
-                                                               ``spi_miso`` (z against L)
+pattern on the netlist     pass                                pass, no mismatch
 one expected bit flipped   fail at that bit alone              fail at cycle 18,786, ``BIST_CYCLES``
                                                                bit 0, and no other new mismatch
 fault in every memory      fail, each memory reported at its   fail, 10 memories reported at the
                            first failing address               injected addresses, and ``bist_fail``
 =========================  ==================================  =====================================
 
-That netlist still has the three-state ``spi_miso`` pad, which
-floats while ``spi_cs_n`` is high, so its replay fails until the push-pull
-pad is laid out. Its data bits and every other pin match the pattern. The
-fault replay injects the fault classes of the self-test bench (stuck-at,
+The fault replay injects the fault classes of the self-test bench (stuck-at,
 transition, idempotent and inversion coupling, address decoder and intra-word
 coupling), one per memory, with each class in at least one memory.
 
@@ -561,10 +558,6 @@ The items below were not checked, or were checked only in part.
 ============================  ===================================================
 Item                          State
 ============================  ===================================================
-push-pull ``spi_miso`` pad    the RTL change of commit 3a43f6c is not yet laid
-                              out, so the figures of signoff-2 are those of the
-                              three-state pad, and signoff-3 will judge the new
-                              one
 gate-level simulation         the scan shift, reset and self-test checks and
                               the sign-off command's netlist runs all use
                               zero-delay cell models, so timing rests on
@@ -572,18 +565,17 @@ gate-level simulation         the scan shift, reset and self-test checks and
 scan capture                  not simulated, and no scan pattern set or fault
                               coverage figure exists
 extra design rules            the kit's extra decks are left out in the release
-                              configuration. In the first whole run three of
-                              the six ended with no marker, and three had not
-                              ended after 53 minutes
+                              configuration and were run once on their own on
+                              the final layout (Kilsyth-BCM layout, section
+                              8.2)
 memories and pad cells        black boxes in DRC and LVS. The 687 Pad.fR
                               markers where a bond pad meets its pad cell are
                               not counted
 antennas                      the inputs of the pad cells and bond pads carry
                               no antenna values in their LEF
-current density               the worst VSS Metal1 rail of signoff-2 ran at
-                              0.985 of the limit at the typical corner's power,
-                              and the fast corner's power is used from
-                              signoff-3 on
+current density               static, from the mean power of the workload run
+                              at the fast corner, worst 0.268 of the DC limit.
+                              Peak and RMS currents were not judged
 static drop                   static only, with ideal supplies at the pads and
                               the pads' own current left out. IOVDD and IOVSS
                               were not analysed

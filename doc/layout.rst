@@ -645,48 +645,43 @@ Each stage of the router took under a minute on four threads.
 8.1 Sign-off
 ------------
 
-The layout of commit 01c26ed (route-9 with the fill of section 7.5) was
-judged by a whole sign-off run, signoff-2, in the modes func, mbist and
-shift and at the three corners. The results of the layout checks are listed
-below. The run record "Second sign-off run" gives the rest.
+The layout of commit 6ebe744 was built from a clean checkout and judged by
+a whole sign-off run, signoff-3, in the modes func, mbist and shift and at
+the three corners, with the static drop at the fast corner. The results of
+the layout checks are listed below. The run record "Third sign-off run"
+gives the rest.
 
 ============  ==========  ====================================================
 Check         Items       Result
 ============  ==========  ====================================================
-slack         60 of 60    setup +0.394 ns (func, slow), hold +0.063 ns
+slack         60 of 60    setup +0.365 ns (func, slow), hold +0.071 ns
                           (shift, fast)
 clocks        18 of 18
-electrical    19 of 28    fails on the spi_miso pad alone (section 8.2)
-placement     3 of 3      cell area 867,425 um2
+electrical    28 of 28    the 13 board-facing outputs within their tables
+placement     3 of 3      cell area 861,310 um2
 macros        15 of 15
 grid          11 of 11
-ir            2 of 2      static drop VDD 0.97%, VSS 0.84%
+ir            2 of 2      static drop VDD 1.24%, VSS 1.09% at 115.8 mW
 routing       6 of 6      no router marker
 antenna       1 of 1      the pad and bond pad inputs have no antenna values
                           in their LEF and are not checked
-drc           3 of 3      no marker of the main rules and density; the extra
-                          rules were not run
-lvs           26 of 26    memories and pad cells as black boxes
+drc           3 of 3      no marker of the main rules and density
+lvs           25 of 25    memories and pad cells as black boxes
 ============  ==========  ====================================================
 
-The grid's current density, from the run's own IR currents and the DC limits
-of the technology LEF, peaks at 0.985 of the limit on a VSS rail near the
-east ring and at 0.767 on VDD. Every other layer and via stays under 0.19.
-The IR solver threads part of each rail's current through the supply-pin
-fingers of the cells along it, and the check judges those pieces on the
-rail's 0.44 um width. Judged on a finger's own 0.26 um, they read up to 1.09
-(VDD) and 1.63 (VSS) of the limit on the layout of signoff-1, so the figure
-rests on that reading of the solver's model.
+The grid's current density, from the run's own IR currents at the fast
+corner and the DC limits of the technology LEF, peaks at 0.268 of the limit
+on a TopVia2 array of VDD. The Metal1 rails reach 0.174 (VDD) and 0.178
+(VSS). The IR solver threads part of each rail's current through the
+supply-pin fingers of the cells along it, and the check judges those pieces
+on the rail's 0.44 um width, where they reach 0.116. Judged on a finger's
+own 0.26 um, they read 0.20, so either reading leaves a margin of about 80%
+on Metal1.
 
 8.2 Open items
 --------------
 
-The spi_miso pad net carries the 10 pF board load of the constraints and
-0.25 pF of its own, 10.25 pF in all, while the delay tables of the three-state
-pad end at 10 pF. The electrical check fails on this pin in every mode and
-corner. No layout change reaches it. A smaller board load for spi_miso in the
-constraints, or a pad whose tables reach further, would clear it.
-
-The kit's extra rule decks have not been run on the filled GDS, and the fill
-is not read back into timing. The current density margin of 1.5% rests on
-the typical-corner power of the bench's workload run.
+The kit's extra rule decks are left out of the sign-off configuration and
+were run once on their own on the final layout (run record "Third sign-off
+run", section 4). The fill is not read back into timing. The current
+density is static, from the mean power of the bench's workload run.

@@ -449,9 +449,10 @@ number of 30.24 um steps ("Kilsyth-BCM layout", section 1.1, derives both
 sides). The core's south-west corner stands at (340.32, 340.20) um on the
 die.
 
-One RTL change has been made since the freeze, in commits 3a43f6c and 70b086a. The second
-whole sign-off run (signoff-2, commit 01c26ed) left the electrical check open
-on the ``spi_miso`` pad in every mode and corner, as below.
+One RTL change has been made since the freeze, in commits 3a43f6c and
+70b086a. The second whole sign-off run (signoff-2, commit 01c26ed) left the
+electrical check open on the ``spi_miso`` pad in every mode and corner, as
+below.
 
 .. code-block:: text
 

@@ -24,6 +24,11 @@ signoff-1   a12347e  sign-off         +0.17    0.0      +0.05    0         n/f  
 route-8     86b8985  GDS              +0.29    0.0      +0.12    0         0     0.87 cells  second_signoff
 route-9     ab33107  GDS              +0.42    0.0      +0.12    0         0     0.87 cells  second_signoff
 signoff-2   01c26ed  sign-off         +0.39    0.0      +0.06    0         0     0.87 cells  second_signoff
+route-10    4dfc100  GDS              +0.46    0.0      +0.12    0         0     0.86 cells  grid_current_density
+route-11    3301dd2  final DEF        +0.04    0.0      +0.12    0         0     0.86 cells  eco_rc_corners
+route-12    3ee9f15  GDS              +0.26    0.0      +0.13    0         0     0.86 cells  grid_current_density
+route-13    cbcf006  GDS              +0.26    0.0      +0.13    0         0     0.86 cells  eco_rc_corners
+signoff-3   6ebe744  sign-off         +0.37    0.0      +0.07    0         0     0.86 cells  third_signoff
 ==========  =======  ===============  =======  =======  =======  ========  ====  ==========  =================
 
 The DRC column of signoff-1 reads n/f because its DRC deck had not finished
@@ -31,7 +36,7 @@ when the record was written.
 
 Route-8 rebuilt the layout on the frozen RTL, route-9 with the grid's VSS
 straps paired with the VDD straps, and signoff-2 judged route-9 with the
-project's own fill. The WNS and hold figures of route-8 and route-9 are the
+project's own fill. The WNS and hold figures of route-8 to route-13 are the
 ECO stage's, those of route-1 to route-7 and of the sign-off rows the
 command's. The overflow column gives the gcell edges that global routing
 left over their free tracks after repair. The router's own count of tracks
@@ -39,5 +44,12 @@ over its adjusted capacity was 5,660 on route-9 and 12,438 on route-7, and
 the record global_route_overflow reads where it lies and what it means for
 detailed routing. The gate-level scan, reset and self-test simulations have
 records of their own (scan_reset_gate, self_test_gate), and the fill has one
-(fill_density). ``runs/signoff.csv`` holds the figures of signoff-2, as the
-sign-off command's ``--record`` wrote them.
+(fill_density). Route-10 carried the push-pull ``spi_miso`` pad and a strap
+pair beside the east ring, route-11 timed the ECO at the sign-off RC
+corners, route-12 cut the rails from the core ring and route-13 added the
+ECO's setup margin, which changed no wire (its final DEF equals route-12's).
+Route-10's ECO figure of +0.46 ns read -0.017 ns in sign-off, and route-11's
++0.04 ns read -0.018 ns. The router's own count after repair on route-12 was
+786 tracks over the adjusted capacity on 570 gcell edges. Signoff-3 is the
+closing run from a clean checkout, and ``runs/signoff.csv`` holds its figures,
+as the sign-off command's ``--record`` wrote them.
