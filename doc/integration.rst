@@ -326,6 +326,14 @@ each pin, and these modes time the same pins against other clocks and
 periods (``core_clk`` at 40 ns in shift), so their arcs cannot stand beside
 the functional ones.
 
+The Liberty models have three known limits. The model writer leaves out
+path exceptions given with ``-through`` or ``-to``, so the 15 ns bound on
+``bist_done`` and ``bist_fail`` and the clock-to-clock maximum delays are
+not in them, and the model may be tighter than the chip. The models give
+IOVDD the core voltage of their corner rather than 3.3 V. The 40 port nets
+between the pad cells and their bond pads carry no parasitics, in the
+models and in sign-off alike.
+
 7. Memory self-test pattern
 ===========================
 
