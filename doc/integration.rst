@@ -573,9 +573,10 @@ gate-level simulation         the scan shift, reset and self-test checks and
 scan capture                  not simulated, and no scan pattern set or fault
                               coverage figure exists
 extra design rules            the kit's extra decks are left out in the release
-                              configuration and were run once on their own on
-                              the final layout (Kilsyth-BCM layout, section
-                              8.2)
+                              configuration. Run once on their own on the final
+                              layout, five of six ended with no marker, and
+                              the n-well deck had not ended after 3 hours 20
+                              minutes
 memories and pad cells        black boxes in DRC and LVS. The 687 Pad.fR
                               markers where a bond pad meets its pad cell are
                               not counted

@@ -683,5 +683,7 @@ on Metal1.
 
 The kit's extra rule decks are left out of the sign-off configuration and
 were run once on their own on the final layout (run record "Third sign-off
-run", section 4). The fill is not read back into timing. The current
+run", section 4). Five of the six ended with no marker. The deck of the
+n-well rules had not ended after 3 hours 20 minutes on one thread, so those
+rules are unchecked. The fill is not read back into timing. The current
 density is static, from the mean power of the bench's workload run.

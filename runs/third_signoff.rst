@@ -109,8 +109,26 @@ The kit's extra rule decks were run once on their own with
 ``signoff run --only drc`` and a configuration that differs from the
 project's in ``extra_rules = true`` and ``patience = 12``, on the GDS of
 route-13. That GDS was streamed from a final DEF equal to signoff-3's, and
-its records equal signoff-3's apart from the stream's date stamps. The
-outcome is given in the README and in the layout notes, section 8.2.
+its records equal signoff-3's apart from the stream's date stamps. The run
+started at 02:22 and was read at 05:51, after 3 hours 29 minutes. The decks
+and their outcome are listed below.
+
+=====================  ====================  ================================
+Deck                   Rules                 Outcome
+=====================  ====================  ================================
+main, front and back   591 rules             0 markers; 687 Pad.fR markers
+                                             inside the pad cells, not counted
+density                density rules         0 markers
+extra 1, 2, 3          LU.a, LU.d, LU.d1     0 markers, 23 to 25 minutes each
+extra 5                M1.c and on           0 markers, 15 minutes
+extra 4                LU.c, LU.c1           0 markers, 2 hours 35 minutes
+extra 0                NW.a and on (wells)   not ended after 3 hours 20
+                                             minutes
+=====================  ====================  ================================
+
+The extra deck of the n-well rules had not ended when this record was
+written, so those rules stand unchecked on this layout. The other five extra
+decks found nothing.
 
 5. Not checked
 ==============
