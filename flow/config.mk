@@ -57,6 +57,19 @@ export MACRO_PLACEMENT_TCL           = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO              = 10 10
 export TAPCELL_TCL                   = $(FLOW_DIR)/keepout.tcl
 
+# Spare cells
+# Groups of spare gates stand on a grid over the logic region and along the
+# lane channels, clear of the channel mouths, so that a late logic fix can be
+# made in metal alone. The mix follows the netlist's most used cells.
+export POST_TAPCELL_TCL              = $(FLOW_DIR)/spare_cells.tcl
+export SPARE_PREFIX                  = spare_
+export SPARE_CELLS                   = sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nand2_1 \
+                                       sg13g2_nor2_1 sg13g2_and2_1 sg13g2_or2_1 sg13g2_xor2_1 \
+                                       sg13g2_mux2_1 sg13g2_buf_4 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1
+export SPARE_TIE                     = sg13g2_tielo
+export SPARE_REACH                   = 150
+export SPARE_MOUTH                   = 100
+
 # Grid
 export PDN_TCL                       = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL                  = $(FLOW_DIR)/check_floorplan.tcl

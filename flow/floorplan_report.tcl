@@ -15,11 +15,16 @@ set target 0.53
 # ------------------------------------------------------------------------------
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 set cells 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * double([$master getHeight]) / $area_unit}]
-  if {[$master getType] eq "BLOCK"} {
+  if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spares
+  } elseif {[$master getType] eq "BLOCK"} {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master isCore] && ![string match sg13g2_fill* [$master getName]]
             && ![string match sg13g2_decap* [$master getName]]} {
@@ -51,6 +56,7 @@ set utilization_side [expr {sqrt(($netlist_area + $macro_area) / $target + $keep
 set macro_side [[odb::dbDoubleProperty_find $block macro_side] getValue]
 set needed_side [expr {max($utilization_side, $macro_side)}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_area - $keepout_area)}]
+set spare_share [expr {100.0 * $spare_area / ($core_area - $keepout_area)}]
 
 # ------------------------------------------------------------------------------
 # Report
@@ -68,6 +74,9 @@ puts $file [format "%-34s %12.2f" "side for the macro arrangement (um)" $macro_s
 puts $file [format "%-34s %12.2f" "core side (um)" $core_side]
 puts $file [format "%-34s %12.2f" "die side (um)" $die_side]
 puts $file [format "%-34s %12.1f" "utilization at placement (%)" $utilization]
+puts $file [format "%-34s %12d" "spare cells and ties" $spares]
+puts $file [format "%-34s %12.0f" "spare cell area (um2)" $spare_area]
+puts $file [format "%-34s %12.2f" "spare cells' share (%)" $spare_share]
 close $file
 
 if {$core_side + 1e-3 < $needed_side} {

@@ -31,7 +31,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC) \
                    $(addprefix $(PROJECT_DIR)/flow/,config.mk floorplan.tcl tracks.tcl \
-                     scan_swap.tcl macros.tcl keepout.tcl pdn.tcl check_floorplan.tcl)
+                     scan_swap.tcl macros.tcl keepout.tcl spare_cells.tcl pdn.tcl \
+                     check_floorplan.tcl)
 PLACE_INPUTS     = $(LAYOUT_DIR)/floorplan.odb \
                    $(addprefix $(PROJECT_DIR)/flow/,scan_stitch.tcl scan_timing.tcl check_place.tcl)
 EXPORT_INPUTS    = $(LAYOUT_DIR)/place.odb \
@@ -135,11 +136,14 @@ $(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/place.inputs
 # ------------------------------------------------------------------------------
 layout: $(LAYOUT_DIR)/placed.def $(PROJECT_DIR)/doc/layout.png
 
+SPARE_PREFIX = $(word 4,$(shell grep -E '^export SPARE_PREFIX' $(PROJECT_DIR)/flow/config.mk))
+
 $(LAYOUT_DIR)/placed.def: $(LAYOUT_DIR)/export.inputs
 	cd $(LAYOUT_DIR) && $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) \
 	  $(PROJECT_DIR)/flow/export.tcl > $(LAYOUT_DIR)/export.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/export.log; exit 1; }
-	cd $(LAYOUT_DIR) && $(PNR_EXE) -exit -no_init $(PROJECT_DIR)/flow/floorplan_report.tcl \
+	cd $(LAYOUT_DIR) && SPARE_PREFIX=$(SPARE_PREFIX) \
+	  $(PNR_EXE) -exit -no_init $(PROJECT_DIR)/flow/floorplan_report.tcl \
 	  > $(LAYOUT_DIR)/floorplan_report.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/floorplan_report.log; exit 1; }
 	cat $(LAYOUT_DIR)/floorplan.rpt
@@ -318,6 +322,10 @@ check-targets-broken:
 	     --pins $(PROJECT_DIR)/doc/interface.rst > $(LAYOUT_DIR)/targets_broken.log 2>&1; then \
 	  cat $(LAYOUT_DIR)/targets_broken.log; echo "The broken case passed the target check"; exit 1; fi; \
 	cat $(LAYOUT_DIR)/targets_broken.log; \
-	for fault in keep-out orientation side layer chains utilization; do \
+	for fault in keep-out orientation side layer chains utilization spares; do \
 	  grep -q "FAIL.*$$fault" $(LAYOUT_DIR)/targets_broken.log \
-	    || { echo "The broken case did not fail on $$fault"; exit 1; }; done
+	    || { echo "The broken case did not fail on $$fault"; exit 1; }; done; \
+	for fault in "is not tied" "is not fixed" "not the mix" "outside 1.5 to 2.5" "drives net" \
+	    "macro halo or a channel mouth" "from the nearest spare group" "is in a scan chain"; do \
+	  grep -q "$$fault" $(LAYOUT_DIR)/targets_broken.log \
+	    || { echo "The broken case did not fail with \"$$fault\""; exit 1; }; done

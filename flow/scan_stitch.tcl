@@ -84,7 +84,8 @@ proc clock_domain {iterm} {
 set domains [dict create]
 set total 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $scan_masters} {
+  if {[[$inst getMaster] getName] ni $scan_masters
+      || [string match $::env(SPARE_PREFIX)* [$inst getName]]} {
     continue
   }
   set box [$inst getBBox]
@@ -318,7 +319,7 @@ set_dont_touch [get_nets {scan_en_* scan_lockup_* scan_out_*}]
 set netlist_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isCore]} {
+  if {[$master isCore] && ![string match $::env(SPARE_PREFIX)* [$inst getName]]} {
     set netlist_area [expr {$netlist_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
   }
 }

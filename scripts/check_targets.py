@@ -22,6 +22,11 @@ LOW_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4"}
 GRID_LAYERS = {"Metal5", "TopMetal1", "TopMetal2"}
 SCAN_MASTERS = re.compile(r"^sg13g2_sdfr")
 SIDES = ("north", "south", "east", "west")
+# Spare cells against the logic cells, which is about 2% planned
+SPARE_SHARE = (0.015, 0.025)
+MACRO_HALO = 10.0
+TIE_MASTERS = re.compile(r"^sg13g2_tie(lo|hi)$")
+PIN_DIRECTIONS = {}
 
 
 # ------------------------------------------------------------------------------
@@ -30,7 +35,8 @@ SIDES = ("north", "south", "east", "west")
 def read_settings(path):
     settings = {}
     with open(path) as file:
-        for line in file:
+        text = re.sub(r"\\\n", " ", file.read())
+        for line in text.splitlines():
             match = re.match(r"^\s*(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
@@ -49,13 +55,16 @@ def read_lefs():
             kind = re.search(r"CLASS\s+(\w+)", body)
             if size and kind:
                 masters[name] = (kind.group(1), float(size.group(1)), float(size.group(2)))
+                PIN_DIRECTIONS[name] = dict(re.findall(r"^\s*PIN\s+(\S+)(?:(?!^\s*END).)*?DIRECTION\s+(\w+)",
+                                                       body, re.S | re.M))
     return masters
 
 
 def read_def(path):
     with open(path) as file:
         text = file.read()
-    layout = {"units": 1000.0, "die": None, "components": {}, "vias": {}, "wires": [], "placed_vias": []}
+    layout = {"units": 1000.0, "die": None, "components": {}, "vias": {}, "wires": [], "placed_vias": [],
+              "rows": [], "status": {}, "nets": {}}
 
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     if units:
@@ -81,6 +90,11 @@ def read_def(path):
             name = match.group(1).replace("\\", "")
             layout["components"][name] = (match.group(2), int(match.group(3)) / scale,
                                           int(match.group(4)) / scale, match.group(5))
+            layout["status"][name] = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)", statement).group(1)
+
+    for x, y, count, step in re.findall(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\w+\s+DO\s+(\d+)\s+BY\s+1"
+                                        r"\s+STEP\s+(\d+)", text, re.M):
+        layout["rows"].append((int(x) / scale, int(y) / scale, (int(x) + int(count) * int(step)) / scale))
 
     for keyword in ("SPECIALNETS", "NETS"):
         section = re.search(r"^%s \d+ ;(.*?)^END %s" % (keyword, keyword), text, re.S | re.M)
@@ -90,6 +104,10 @@ def read_def(path):
             net = re.match(r"\s*-\s+(\S+)", statement)
             if not net:
                 continue
+            if keyword == "NETS":
+                head = re.split(r"\+ ", statement)[0]
+                layout["nets"][net.group(1)] = [(inst.replace("\\", ""), pin)
+                                                for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
             for part in re.split(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD)|\bNEW\b", statement)[1:]:
                 read_wire(layout, net.group(1), part, scale)
     return layout
@@ -187,10 +205,14 @@ def check_utilization(layout, masters, settings, report):
         faults.append("core is not square")
     cells = 0.0
     macros = 0.0
-    for master, *_ in layout["components"].values():
+    spares = 0.0
+    prefix = settings.get("SPARE_PREFIX", "spare_")
+    for name, (master, *_) in layout["components"].items():
         kind, width, height = masters.get(master, ("", 0.0, 0.0))
         if kind == "BLOCK":
             macros += width * height
+        elif kind == "CORE" and name.startswith(prefix):
+            spares += width * height
         elif kind == "CORE" and not re.match(r"sg13g2_(fill|decap)", master):
             cells += width * height
     keepout = KEEPOUT_SIDE ** 2
@@ -202,6 +224,7 @@ def check_utilization(layout, masters, settings, report):
     print("  netlist cells %.0f um2, placed cells %.0f um2, macros %.0f um2" % (netlist, cells, macros))
     print("  core side %.2f um, needed %.2f um (53%% side %.2f, macro side %.2f), placed utilization %.1f %%"
           % (side, needed, utilization_side, macro_side, 100 * placed))
+    print("  spare cells and ties %.0f um2, %.2f %% of the core" % (spares, 100 * spares / (side * side - keepout)))
     if side + 1e-3 < needed:
         faults.append("core side %.2f um is under the %.2f um needed" % (side, needed))
     if side > needed + SIDE_STEP + 1e-3:
@@ -283,8 +306,9 @@ def check_layers(layout, settings):
     return faults
 
 
-def check_chains(layout, chains):
+def check_chains(layout, chains, settings):
     faults = []
+    prefix = settings.get("SPARE_PREFIX", "spare_")
     if len(chains) != CHAINS:
         faults.append("%d scan chains, not %d" % (len(chains), CHAINS))
     lengths = [len(chain["members"]) for chain in chains]
@@ -296,11 +320,114 @@ def check_chains(layout, chains):
             faults.append("chain %d ends on a synchronizer first stage" % chain["index"])
     if lengths and max(lengths) - min(lengths) > 1:
         faults.append("chain lengths %d to %d differ by more than one" % (min(lengths), max(lengths)))
-    scan = {name for name, component in layout["components"].items() if SCAN_MASTERS.match(component[0])}
+    scan = {name for name, component in layout["components"].items()
+            if SCAN_MASTERS.match(component[0]) and not name.startswith(prefix)}
     listed = [member for chain in chains for member in chain["members"]]
+    for member in listed:
+        if member.startswith(prefix):
+            faults.append("spare cell %s is in a scan chain" % member)
     if set(listed) != scan or len(listed) != len(scan):
         faults.append("chains hold %d registers, the layout %d scan registers" % (len(listed), len(scan)))
     print("  %d chains of %s registers" % (len(chains), "/".join(str(length) for length in lengths)))
+    return faults
+
+
+def check_spares(layout, masters, settings):
+    faults = []
+    prefix = settings.get("SPARE_PREFIX")
+    mix = settings.get("SPARE_CELLS", "").split()
+    reach = float(settings.get("SPARE_REACH", "0"))
+    mouth = float(settings.get("SPARE_MOUTH", "0"))
+    if not prefix or not mix or reach <= 0:
+        return ["spare-cell settings SPARE_PREFIX, SPARE_CELLS and SPARE_REACH are missing"]
+
+    # Groups and their mix
+    groups = {}
+    for name, component in layout["components"].items():
+        match = re.match(r"^%s(\d+)_(\d+)_(\w+?)(_tie)?$" % re.escape(prefix), name)
+        if name.startswith(prefix) and not match:
+            faults.append("spare cell %s has no group name" % name)
+            continue
+        if match:
+            group = groups.setdefault(match.group(1), {"spares": {}, "ties": {}})
+            group["ties" if match.group(4) else "spares"][match.group(2)] = name
+            if layout["status"].get(name) not in ("FIXED", "FIRM"):
+                faults.append("spare cell %s is not fixed" % name)
+    for number, group in sorted(groups.items()):
+        kinds = sorted(layout["components"][name][0] for name in group["spares"].values())
+        if kinds != sorted(mix):
+            faults.append("spare group %s holds %s, not the mix of %d cells" % (number, " ".join(kinds), len(mix)))
+        if sorted(group["ties"]) != sorted(group["spares"]):
+            faults.append("spare group %s has %d ties for %d spares" % (number, len(group["ties"]), len(group["spares"])))
+
+    spares = [name for group in groups.values() for name in group["spares"].values()]
+    logic = sum(1 for name, (master, *_) in layout["components"].items()
+                if masters.get(master, ("",))[0] == "CORE" and not name.startswith(prefix)
+                and not TIE_MASTERS.match(master) and not re.match(r"sg13g2_(fill|decap)", master))
+    share = len(spares) / logic if logic else 0.0
+    print("  %d spare groups, %d spare cells, %.2f %% of %d logic cells" % (len(groups), len(spares), 100 * share, logic))
+    if not SPARE_SHARE[0] <= share <= SPARE_SHARE[1]:
+        faults.append("%d spare cells are %.2f %% of the logic cells, outside %.1f to %.1f %%"
+                      % (len(spares), 100 * share, 100 * SPARE_SHARE[0], 100 * SPARE_SHARE[1]))
+
+    # Inputs tied, outputs open
+    pins = {}
+    for net, connections in layout["nets"].items():
+        for inst, pin in connections:
+            pins[(inst, pin)] = net
+    for name in spares:
+        master = layout["components"][name][0]
+        for pin, direction in PIN_DIRECTIONS.get(master, {}).items():
+            net = pins.get((name, pin))
+            if direction == "INPUT":
+                drivers = [inst for inst, _ in layout["nets"].get(net, [])
+                           if inst in layout["components"] and TIE_MASTERS.match(layout["components"][inst][0])]
+                if not drivers:
+                    faults.append("spare input %s/%s is not tied" % (name, pin))
+            elif direction == "OUTPUT" and net is not None and len(layout["nets"][net]) > 1:
+                faults.append("spare output %s/%s drives net %s" % (name, pin, net))
+
+    # Clear of macro halos and channel mouths
+    blocks = [footprint(component, masters) for component in layout["components"].values()
+              if masters.get(component[0], ("",))[0] == "BLOCK"]
+    core = [float(value) for value in settings["CORE_AREA"].split()]
+    column = [box for box in blocks if box[2] + 2 * MACRO_HALO >= core[2]]
+    column_x = min((box[0] for box in column), default=core[2])
+    bands = []
+    for x1, y, x2 in sorted(layout["rows"], key=lambda row: row[1]):
+        if x2 > column_x + mouth:
+            if bands and bands[-1][1] >= y - 1e-3:
+                bands[-1][1] = y + 3.78
+            else:
+                bands.append([y, y + 3.78])
+    keep_clear = [(box[0] - MACRO_HALO, box[1] - MACRO_HALO, box[2] + MACRO_HALO, box[3] + MACRO_HALO) for box in blocks]
+    keep_clear += [(column_x - mouth, y1, column_x + mouth, y2) for y1, y2 in bands]
+    centers = []
+    for number, group in sorted(groups.items()):
+        boxes = [footprint(layout["components"][name], masters) for name in list(group["spares"].values())
+                 + list(group["ties"].values())]
+        for name, box in zip(list(group["spares"].values()) + list(group["ties"].values()), boxes):
+            if any(overlaps(box, clear) for clear in keep_clear):
+                faults.append("spare cell %s stands in a macro halo or a channel mouth" % name)
+        centers.append((sum((box[0] + box[2]) / 2 for box in boxes) / len(boxes),
+                        sum((box[1] + box[3]) / 2 for box in boxes) / len(boxes)))
+
+    # Reach from every row site, sampled every 2 um along each row
+    worst = (0.0, None)
+    for x1, y, x2 in layout["rows"]:
+        steps = max(1, int((x2 - x1) / 2.0))
+        for step in range(steps + 1):
+            x = x1 + (x2 - x1) * step / steps
+            nearest = min((math.hypot(x - cx, y + 1.89 - cy) for cx, cy in centers), default=float("inf"))
+            if nearest > worst[0]:
+                worst = (nearest, (x, y))
+    if not layout["rows"]:
+        faults.append("no rows in the layout")
+    print("  largest distance from a row site to its nearest group %.1f um at (%.1f, %.1f)"
+          % (worst[0], *(worst[1] or (0.0, 0.0))))
+    if worst[0] > reach:
+        faults.append("row site at (%.1f, %.1f) is %.1f um from the nearest spare group, over %.0f um"
+                      % (worst[1][0], worst[1][1], worst[0], reach))
     return faults
 
 
@@ -332,7 +459,8 @@ def main():
         ("side", lambda: check_sides(layout, masters, pins)),
         ("orientation", lambda: check_orientation(layout, masters)),
         ("layer", lambda: check_layers(layout, settings)),
-        ("chains", lambda: check_chains(layout, chains)),
+        ("chains", lambda: check_chains(layout, chains, settings)),
+        ("spares", lambda: check_spares(layout, masters, settings)),
     ]
     missed = 0
     for name, check in checks:
