@@ -162,6 +162,69 @@ ring only moved the worst rail to VDD, at 0.92 of the limit. Static drop and
 current density are given in section 8.1, and the run record "Grid current
 density at the fast corner" gives the three layouts.
 
+1.6 Spare cells
+---------------
+
+Sixty groups of spare gates stand in the core, so that a late logic fix can
+be made in the metal layers alone. ``flow/spare_cells.tcl`` places them after
+the rows are cut and before the grid is built, and the mix and spacing are
+set in the floorplan section of ``flow/config.mk``. Each group holds the 12
+cells below, two rows high and 41.76 um long.
+
+============================  =====  ==========================================
+Cell                          Count  Use in the routed netlist of release 1.0
+============================  =====  ==========================================
+``sg13g2_inv_1``              2      5,533
+``sg13g2_nand2_1``            2      3,224
+``sg13g2_nor2_1``             1      1,341
+``sg13g2_and2_1``             1      645
+``sg13g2_or2_1``              1      257
+``sg13g2_xor2_1``             1      772 (and 1,479 ``xnor2``)
+``sg13g2_mux2_1``             1      50
+``sg13g2_buf_4``              1      2,133
+``sg13g2_sdfrbpq_1``          2      7,066
+============================  =====  ==========================================
+
+Inverters and two-input NAND gates are the simple gates that the netlist uses
+most, and together they can build the AND-OR-invert functions that make up
+most of its other cells (4,865 ``a22oi_1`` and 3,250 ``o21ai_1``), so they
+are doubled. The flops are the design's own scan flop with asynchronous reset,
+so that a fix can add a register of the kind the design uses, and its scan
+pins are tied like its other inputs.
+
+The groups stand on a grid over the logic region and on one line along the
+middle of each lane channel. A grid of pitch p leaves no point further than
+p / sqrt(2) from a grid point, so the logic region west of the bank column
+(981.68 um by 1,784.16 um) takes 5 columns and 9 rows at 196.3 um by 198.2 um,
+which leaves no row site more than 139.5 um from a grid point. The point in
+the keep-out gets no group. A channel row lies at most 83.2 um from the
+channel's middle, so groups along it may stand 2 x sqrt(150^2 - 83.2^2) =
+249.7 um apart. The first stands at the channel mouth and the last 124.8 um
+from the east core edge, which gives four groups at 182.3 um in each
+channel. Each grid point takes the free two-row spot nearest to it within
+its grid cell. The spots leave out the macro halos, the keep-out and its
+blockage, and the 100 um on either side of the bank column's west edge in
+every channel, where the lanes' wires turn into the channels and global
+routing is tightest (run record "Global route overflow of route-9",
+section 3).
+
+The 60 groups hold 720 spare cells, 2.1% of the 34,134 logic cells that the
+sign-off command counts in release 1.0, with 720 tie cells beside them. The
+spares and ties cover 17,476 um2, 0.56% of the core less the keep-out, which
+the floorplan report gives apart from the logic's utilization. The largest
+distance from a row site to the centre of its nearest group is 148.1 um, at
+the channel mouth of the third pair.
+
+Every spare input is tied low by a ``sg13g2_tielo`` of its own, placed at the
+spare's east side, so a flop is held in reset and every output is constant.
+Outputs are left open. Spares, ties and tie nets are fixed and marked
+dont_touch, which keeps them out of buffer removal, timing and design repair,
+resizing and detailed placement, and filler cells are placed around them.
+The scan stitcher leaves the spare flops out of the chains, and the netlist
+area that sizes the core (section 1.1) leaves the spares out. Their clock
+pins are tied low, so they are the only unclocked register pins that the
+placement gate accepts (section 4).
+
 2. Scan
 =======
 
@@ -246,7 +309,8 @@ Stage            Scripts                                 Database
 floorplan        ``floorplan.tcl`` (pad ring),           ``floorplan.odb``
                  ``tracks.tcl``, ``scan_swap.tcl``,
                  ``macros.tcl``, ``keepout.tcl``,
-                 ``pdn.tcl``, ``check_floorplan.tcl``
+                 ``spare_cells.tcl``, ``pdn.tcl``,
+                 ``check_floorplan.tcl``
 placement        ``scan_stitch.tcl``,                    ``place.odb``
                  ``scan_timing.tcl``,
                  ``check_place.tcl``
@@ -324,8 +388,8 @@ floorplan           a macro is unplaced, off the manufacturing grid, outside
                     pin is unconnected, or ``check_power_grid`` fails on VDD
                     or VSS
 placement           a supply pin is unconnected, or ``check_setup`` reports
-                    an unconstrained endpoint, an unclocked register, a lost
-                    generated clock or a loop
+                    an unconstrained endpoint, an unclocked register other
+                    than a spare flop, a lost generated clock or a loop
 core side           the core is smaller than the floorplan report requires
 ==================  ===========================================================
 
@@ -347,8 +411,14 @@ layer          signal routing layers within Metal1 to Metal5, grid straps and
                rings only on Metal5, TopMetal1 and TopMetal2, and straps on
                each of these
 chains         eight chains, lengths within one of each other, none ending on
-               a synchronizer first stage, and every scan register of the
-               layout in exactly one chain
+               a synchronizer first stage, every scan register of the layout
+               other than the spares in exactly one chain, and no spare in a
+               chain
+spares         every group complete and fixed, each spare with its tie, every
+               spare input driven by a tie cell and no output loaded, spares
+               1.5% to 2.5% of the placed logic cells (ties and fill aside),
+               none in a macro halo or a channel mouth, and no row site more
+               than 150 um from the centre of a group
 =============  ================================================================
 
 The allowance of two points above 53% at placement covers the buffers that
@@ -687,3 +757,35 @@ run", section 4). Five of the six ended with no marker. The deck of the
 n-well rules had not ended after 3 hours 20 minutes on one thread, so those
 rules are unchecked. The fill is not read back into timing. The current
 density is static, from the mean power of the bench's workload run.
+
+9. Metal-only fixes
+===================
+
+A logic fix after the base layers are made is built from the spare cells of
+section 1.6 and changes only the wiring. It may change Metal1 to Metal5 and
+the vias from Via1 to Via4, together with their fill. Activ, GatPoly, the
+wells, the implants and Cont stay as drawn, and the grid on TopMetal1 and
+TopMetal2 is not touched. No cell is added, moved, removed or resized, so the
+fillers and the Activ and GatPoly fill stay as they are.
+
+A fix is a script on the final database of the release, run as a stage of
+its own after the finish stage. It takes the nearest group with the cells
+that the fix needs. For each spare that it uses, it disconnects the spare's
+inputs from the tie net, connects them and the output to the logic nets of
+the fix, and marks the spare as no longer dont_touch. The tie cell stays in
+place. Its net then reaches the spare's remaining inputs or none, so the tie
+is cut in the wiring alone and an idle tie output is left open. The wires of
+every net whose pins changed, tie nets included, are removed, and the router
+lays them again between an incremental global route and a detailed route.
+The metal fill is then drawn again outside the keep-out. A spare flop used as
+a register also needs its clock pin on a leaf net of the tree and its reset
+pin on the reset of its domain, and the fix is timed with the hold margin of
+section 6.3.
+
+The fix has its own sign-off configuration with the same limits and a
+``[frozen]`` table whose start is the release's ``final.def``. It keeps
+``base_layers``, ``pins`` and ``outline``, and lists the metal and via layers
+above as the layers that may change. The used spares and their ties are
+named under ``except`` with their reason. The GDS of the fix is also compared
+with the release's GDS by an XOR of the base layers, which must be empty. No
+such fix has been made, and the scripts for it are not written.
