@@ -31,7 +31,7 @@ The checks and their main figures are listed below.
 ============  =======  ==============================================================
 Check         Verdict  Figure
 ============  =======  ==============================================================
-bench         PASS     17 of 17; lookups/s 508,390, lookup 263, write 520, self-test
+bench         PASS     17 of 17; lookups/s 508,388, lookup 263, write 520, self-test
                        17,930 cycles
 coverage      PASS     lines 99.1%, branches 98.3%
 mutants       PASS     26 of 30 drawn, 19 of 20 in control logic
