@@ -12,6 +12,9 @@ PNR_EXE   ?= /usr/local/bin/laypnr
 SIM_POPPY ?= poppy
 EQUIV     ?= eqcheck
 
+# Router log lines that the routing figures read
+ROUTER_MESSAGES ?= $(PROJECT_DIR)/tools/router_messages.conf
+
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
