@@ -17,6 +17,7 @@ JOBS        ?= 4
 include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
+include flow/figures.mk
 include tools/sim.mk
 include tools/gate_sim.mk
 include tools/bist_gate.mk

@@ -239,7 +239,6 @@ if {$faults > 0} {
   puts "$faults SRAM clock leads lie outside $lead_min to $lead_max ns"
 }
 
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
+source $flow_dir/stage_timing.tcl
+report_stage_timing func tree
 report_clock_skew -digits 3

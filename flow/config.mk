@@ -122,6 +122,7 @@ export MAX_ROUTING_LAYER             = Metal5
 # Global routing
 # ------------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL          = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/global_route_timing.tcl
 export METAL2_ADJUSTMENT             = 0.65
 export METAL3_ADJUSTMENT             = 0.5
 export UPPER_ADJUSTMENT              = 0.15

@@ -19,6 +19,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 set spef_scale [file normalize [file dirname [info script]]/../scripts/spef_scale.py]
+source [file dirname [info script]]/stage_timing.tcl
 
 proc extract_wires {name} {
   define_process_corner -ext_model_index 0 X
@@ -31,19 +32,11 @@ proc extract_wires {name} {
   }
 }
 
-proc report_corners {label} {
-  foreach corner $::env(CORNERS) {
-    puts [format "%-6s %-7s %-5s setup %7.3f ns  hold %7.3f ns" $::env(ECO_MODE) $label $corner \
-      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
-  }
-  report_tns -digits 3
-}
-
 # ------------------------------------------------------------------------------
 # Timing on extracted wires
 # ------------------------------------------------------------------------------
 extract_wires eco_${mode}_before
-report_corners before
+report_stage_timing $mode before
 
 # ------------------------------------------------------------------------------
 # Cells before the repair
@@ -111,7 +104,7 @@ check_placement
 # Timing after the ECO
 # ------------------------------------------------------------------------------
 extract_wires eco_${mode}_after
-report_corners after
+report_stage_timing $mode after
 
 write_db $::env(RESULTS_DIR)/eco.odb
 if {$mode eq "func"} {

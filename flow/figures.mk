@@ -1,0 +1,63 @@
+# ==============================================================================
+# figures.mk
+# Routing figures report of the final database
+# ==============================================================================
+
+ROUTE_FIGURES   := $(LAYOUT_DIR)/route_figures.rpt
+FIGURES_DB_FILE := $(LAYOUT_DIR)/route_figures_db.txt
+FIGURES_CLOCKS   = core_clk bus_clk spi_sck
+FIGURES_LOGS     = $(addprefix $(LAYOUT_DIR)/logs/,4_1_cts.log 5_1_grt.log 5_2_route.log \
+                     5_4_eco_func.log 5_4_eco_mbist.log)
+FIGURES_LIBS     = $(LIBS_slow_1p08V_125C)
+FIGURES_RULES    = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# The corners and the slow corner's capacitance factor are those of the ECO.
+FIGURES_CORNERS   = $(shell awk '/^export CORNERS/ { for (i = 4; i <= NF; i++) print $$i }' \
+                      $(PROJECT_DIR)/flow/config.mk)
+FIGURES_RC_FACTOR = $(shell awk '/^export ECO_RC_SCALE/ { for (i = 4; i < NF; i++) \
+                      if ($$i == "slow") print $$(i + 1) }' $(PROJECT_DIR)/flow/config.mk)
+
+INPUTS_figures   = $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.sdc $(FIGURES_LOGS) \
+                   $(FIGURES_LIBS) $(FIGURES_RULES) $(ROUTER_MESSAGES) \
+                   $(PROJECT_DIR)/flow/route_figures.tcl \
+                   $(addprefix $(PROJECT_DIR)/scripts/,route_figures.py spef_scale.py)
+SECTIONS_figures = Libraries and corners|ECO
+
+FIGURES_ARGS = --database $(FIGURES_DB_FILE) --messages $(ROUTER_MESSAGES) \
+               $(addprefix --clock ,$(FIGURES_CLOCKS)) $(addprefix --corner ,$(FIGURES_CORNERS))
+
+.PHONY: route-figures route-figures-broken
+
+route-figures: $(ROUTE_FIGURES) route-figures-broken
+	@cat $(ROUTE_FIGURES)
+
+$(LAYOUT_DIR)/figures.inputs: $(LAYOUT_DIR)/final.def
+
+$(ROUTE_FIGURES): $(LAYOUT_DIR)/figures.inputs
+	rm -f $@ $(FIGURES_DB_FILE)
+	cd $(LAYOUT_DIR) && FIGURES_DB=$(LAYOUT_DIR)/final.odb FIGURES_SDC=$(LAYOUT_DIR)/final.sdc \
+	  FIGURES_LIBS="$(FIGURES_LIBS)" FIGURES_RULES=$(FIGURES_RULES) FIGURES_RC_FACTOR=$(FIGURES_RC_FACTOR) \
+	  FIGURES_SPEF=$(LAYOUT_DIR)/route_figures_slow.spef FIGURES_SPEF_SCALE=$(PROJECT_DIR)/scripts/spef_scale.py \
+	  FIGURES_OUT=$(FIGURES_DB_FILE) \
+	  $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) $(PROJECT_DIR)/flow/route_figures.tcl \
+	  > $(LAYOUT_DIR)/route_figures.log 2>&1 || { tail -30 $(LAYOUT_DIR)/route_figures.log; exit 1; }
+	$(PYTHON) $(PROJECT_DIR)/scripts/route_figures.py $(FIGURES_ARGS) --logs $(LAYOUT_DIR)/logs --out $@
+
+# The broken case reads a global routing log cut before timing repair, and
+# must fail on the figures that the cut removed.
+FIGURES_BROKEN = $(LAYOUT_DIR)/figures_broken
+
+route-figures-broken: $(ROUTE_FIGURES)
+	@rm -rf $(FIGURES_BROKEN) && mkdir -p $(FIGURES_BROKEN)/logs
+	@cp $(FIGURES_LOGS) $(FIGURES_BROKEN)/logs/
+	@sed -i '/^Repair setup and hold violations/,$$d' $(FIGURES_BROKEN)/logs/5_1_grt.log
+	@if $(PYTHON) $(PROJECT_DIR)/scripts/route_figures.py $(FIGURES_ARGS) \
+	     --logs $(FIGURES_BROKEN)/logs --out $(FIGURES_BROKEN)/route_figures.rpt \
+	     > $(FIGURES_BROKEN)/run.log 2>&1; then \
+	  cat $(FIGURES_BROKEN)/run.log; echo "The broken case passed the figures report"; exit 1; fi
+	@cat $(FIGURES_BROKEN)/run.log
+	@for figure in "timing, global routing at slow" "timing, global routing at fast" \
+	               "antenna repair, global routing"; do \
+	  grep -q "ERROR $$figure:" $(FIGURES_BROKEN)/run.log \
+	    || { echo "The broken case did not fail on $$figure"; exit 1; }; done
+	@test ! -e $(FIGURES_BROKEN)/route_figures.rpt || { echo "The broken case wrote a report"; exit 1; }
