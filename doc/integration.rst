@@ -326,11 +326,25 @@ each pin, and these modes time the same pins against other clocks and
 periods (``core_clk`` at 40 ns in shift), so their arcs cannot stand beside
 the functional ones.
 
-The Liberty models have three known limits. The model writer leaves out
+The supply voltages of the Liberty models are listed below. The model
+writer gives every supply the core voltage of its corner, so each supply is
+then set from the ``voltage_map`` of the corner's pad library, and the view
+is not written when either file lacks that entry or holds it twice. The
+``nom_voltage`` of each model is its core voltage, and the models hold no
+``operating_conditions`` group.
+
+====================================  =======  =======  ============
+Model                                 VDD      IOVDD    VSS, IOVSS
+====================================  =======  =======  ============
+``kilsyth_top_slow_1p08V_125C.lib``   1.08 V   3.00 V   0 V
+``kilsyth_top_typ_1p20V_25C.lib``     1.20 V   3.30 V   0 V
+``kilsyth_top_fast_1p32V_m40C.lib``   1.32 V   3.60 V   0 V
+====================================  =======  =======  ============
+
+The Liberty models have two known limits. The model writer leaves out
 path exceptions given with ``-through`` or ``-to``, so the 15 ns bound on
 ``bist_done`` and ``bist_fail`` and the clock-to-clock maximum delays are
-not in them, and the model may be tighter than the chip. The models give
-IOVDD the core voltage of their corner rather than 3.3 V. The 40 port nets
+not in them, and the model may be tighter than the chip. The 40 port nets
 between the pad cells and their bond pads carry no parasitics, in the
 models and in sign-off alike.
 

@@ -81,7 +81,7 @@ HANDOFF_INPUTS_spef    = $(HANDOFF)/routed.inputs $(PROJECT_DIR)/flow/handoff_sp
                          $(HANDOFF_LEFS) $(HANDOFF_RULES)
 HANDOFF_INPUTS_pads    = $(HANDOFF)/routed.inputs $(PROJECT_DIR)/scripts/pad_list.py $(PAD_LEFS)
 LIBERTY_INPUTS         = $(HANDOFF)/spef.inputs $(PROJECT_DIR)/flow/handoff_liberty.tcl \
-                         $(PROJECT_DIR)/constraints/func.sdc
+                         $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/scripts/liberty_supply.py
 HANDOFF_INPUTS_slow_1p08V_125C = $(LIBERTY_INPUTS) $(LIBS_slow_1p08V_125C)
 HANDOFF_INPUTS_typ_1p20V_25C   = $(LIBERTY_INPUTS) $(LIBS_typ_1p20V_25C)
 HANDOFF_INPUTS_fast_1p32V_m40C = $(LIBERTY_INPUTS) $(LIBS_fast_1p32V_m40C)
@@ -128,6 +128,9 @@ $(SPEF_VIEWS) &: $(HANDOFF)/spef.inputs
 # ------------------------------------------------------------------------------
 # Liberty, one corner a session
 # ------------------------------------------------------------------------------
+# The model writer gives every supply the core voltage. Each supply is then
+# set from the voltage_map of the corner's pad library, and the view is
+# removed when either file lacks the line or holds it twice.
 $(VIEW)_%.lib: $(HANDOFF)/%.inputs $(SPEF_VIEWS)
 	rm -f $@
 	cd $(HANDOFF) && HANDOFF_DIR=$(HANDOFF) HANDOFF_DB=$(LAYOUT_DIR)/final.odb HANDOFF_CORNER=$* \
@@ -138,6 +141,8 @@ $(VIEW)_%.lib: $(HANDOFF)/%.inputs $(SPEF_VIEWS)
 	@bare=$$(sed -n 's/.*STA-3366\] \([0-9]*\) nets have no parasitics.*/\1/p' $(HANDOFF)/liberty_$*.log); \
 	if [ "$${bare:-0}" -gt $(BARE_NETS) ]; then \
 	  echo "$$bare nets have no parasitics at $*, against $(BARE_NETS) port nets"; rm -f $@; exit 1; fi
+	$(PYTHON) $(PROJECT_DIR)/scripts/liberty_supply.py --model $@ \
+	  --source $(filter $(HANDOFF_KIT)/sg13g2_io/lib/%,$(LIBS_$*)) --supply VDD --supply IOVDD || { rm -f $@; exit 1; }
 	@$(call check_views,$@)
 
 # ------------------------------------------------------------------------------
