@@ -61,6 +61,7 @@
     "top": "kilsyth_tb",
     "files": [
       "model/kilsyth_model_pkg.sv",
+      "tb/sram_fault_pkg.sv",
       "tb/kilsyth_bench_pkg.sv",
       "tb/kilsyth_tb.sv"
     ],

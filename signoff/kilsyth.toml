@@ -83,14 +83,20 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # Memories
 # ----------------------------------------------------------------------------
 
+# The models are the kit's behavioural cores with a fault that the bench can
+# arm, so that the self-test run sees faulty memories. With no fault armed
+# they behave as the kit's own models.
 [[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/sram_fault_models.sv"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+model = ["tb/sram_fault_models.sv"]
 
 [[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/sram_fault_models.sv"]
 
 # ----------------------------------------------------------------------------
 # Pin timing

@@ -1027,6 +1027,129 @@ module kilsyth_tb;
   endtask
 
   // ==========================================================================
+  // Test: memory self-test with faulty memories
+  // ==========================================================================
+
+  // Bank 4's victim has address bit 7 set, so that a wrong bit 7 on that
+  // bank's self-test address moves the reported address. The free map's
+  // fault couples two words, and the hit list's two bits of one word, which
+  // only background 5 (groups of 16) sees, on port B.
+  function automatic sram_fault_pkg::sram_fault_t planned_fault(int memory);
+    sram_fault_pkg::sram_fault_t fault = sram_fault_pkg::NO_FAULT;
+    case (memory)
+      4: begin
+        fault.kind      = sram_fault_pkg::STUCK_AT_0;
+        fault.address   = 8'hB4;
+        fault.bit_index = 6'd45;
+      end
+      sram_fault_pkg::MAP: begin
+        fault.kind              = sram_fault_pkg::INVERSION_RISE;
+        fault.address           = 8'h91;
+        fault.bit_index         = 6'd11;
+        fault.aggressor_address = 8'h2C;
+        fault.aggressor_bit     = 6'd3;
+      end
+      sram_fault_pkg::HIT_LIST: begin
+        fault.kind              = sram_fault_pkg::IDEMPOTENT_RISE_1;
+        fault.address           = 8'h5A;
+        fault.bit_index         = 6'd4;
+        fault.aggressor_address = 8'h5A;
+        fault.aggressor_bit     = 6'd20;
+      end
+      default: ;
+    endcase
+    return fault;
+  endfunction
+
+  task automatic test_bist_faults();
+    localparam int MEMORIES = kilsyth_pkg::MACROS;
+    sram_fault_pkg::sram_fault_t    faults [MEMORIES];
+    sram_fault_pkg::march_failure_t predicted [MEMORIES];
+    bit [15:0] expected [MEMORIES];
+    bit [15:0] value;
+    bit        any_fault = 1'b0;
+    int        pins;
+    realtime   released;
+    realtime   limit;
+
+    // Faults and their predicted results
+    for (int k = 0; k < MEMORIES; k++) begin
+      faults[k]    = planned_fault(k);
+      expected[k]  = 16'h8000;
+      predicted[k] = '{found: 1'b0, address: -1, background: -1, element: -1};
+      if (sram_fault_pkg::claims[k] != 1)
+        bench.fail($sformatf("%s has %0d fault models, expected 1", sram_fault_pkg::memory_name(k),
+                       sram_fault_pkg::claims[k]));
+      if (faults[k].kind == sram_fault_pkg::FAULT_NONE)
+        continue;
+      predicted[k] = sram_fault_pkg::first_failure(faults[k], sram_fault_pkg::width_of(k));
+      if (!predicted[k].found) begin
+        bench.fail($sformatf("%s: March C- never sees %s", sram_fault_pkg::memory_name(k),
+                       sram_fault_pkg::kind_name(faults[k].kind)));
+        continue;
+      end
+      expected[k] = {2'b11, 6'd0, 8'(predicted[k].address)};
+      any_fault = 1'b1;
+    end
+
+    // Tester sequence with the faults armed during reset
+    rst_n = 1'b0;
+    #1;
+    drop_traffic();
+    bist_mode = 1'b1;
+    bus_running = 1'b0;
+    bist_expected = 1'b0;
+    for (int k = 0; k < MEMORIES; k++)
+      sram_fault_pkg::faults[k] = faults[k];
+    #(10 * core_period + 2.1);
+    rst_n = 1'b1;
+    released = $realtime;
+    limit = released + (BIST_LIMIT + 50) * core_period;
+
+    while (bist_done !== 1'b1 && $realtime < limit)
+      @(negedge core_clk);
+    pins = int'(($realtime - core_period / 2.0 - released) / core_period + 0.5);
+    if (bist_done !== 1'b1)
+      bench.fail("bist_done never rose with faulty memories");
+    else if (pins > BIST_LIMIT)
+      bench.fail($sformatf("faulty self-test took %0d cycles, limit %0d", pins, BIST_LIMIT));
+    else
+      $display("faulty self-test done after %0d cycles", pins);
+
+    // Pins and registers
+    bench.check(bist_fail === any_fault, $sformatf("bist_fail %b with faulty memories, expected %b",
+                                                   bist_fail, any_fault));
+    expect_register(REG_STATUS, {12'd0, any_fault, 3'b110}, "STATUS after the faulty self-test");
+    for (int k = 0; k < MEMORIES; k++) begin
+      string name = sram_fault_pkg::memory_name(k);
+      string fault = "fault-free";
+      while (name.len() < 9)
+        name = {name, " "};
+      if (faults[k].kind != sram_fault_pkg::FAULT_NONE)
+        fault = $sformatf("%s at 0x%h bit %0d, first seen in background %0d element %0d",
+                          sram_fault_pkg::kind_name(faults[k].kind), faults[k].address,
+                          faults[k].bit_index, predicted[k].background, predicted[k].element);
+      spi_read(REG_BIST_RESULT + 7'(k), value);
+      $display("  BIST_RESULT_%0d  %s  read 0x%h  expected 0x%h  %s", k, name, value, expected[k], fault);
+      if (value !== expected[k])
+        bench.fail($sformatf("BIST_RESULT_%0d (%s) reads 0x%h, expected 0x%h", k,
+                       sram_fault_pkg::memory_name(k), value, expected[k]));
+    end
+    bench.check(bist_done === 1'b1 && bist_fail === any_fault, "bist_done or bist_fail changed after the faulty test");
+
+    // Fault-free memories and a functional reset afterwards
+    for (int k = 0; k < MEMORIES; k++)
+      sram_fault_pkg::faults[k] = sram_fault_pkg::NO_FAULT;
+    rst_n = 1'b0;
+    #(5 * core_period);
+    bist_mode = 1'b0;
+    bus_running = 1'b1;
+    reset_chip();
+    bench.check(bist_done === 1'b0 && bist_fail === 1'b0, "self-test outputs high in functional mode");
+    check_register_file();
+  endtask
+
+  // ==========================================================================
   // Test: streams and read-ahead
   // ==========================================================================
 
@@ -1948,7 +2071,11 @@ module kilsyth_tb;
     case (bench.test_name)
       "workload":  test_workload();
       "writes":    test_writes();
-      "bist":      test_bist();
+      "bist": begin
+        test_bist();
+        test_bist_faults();
+      end
+      "bist_faults": test_bist_faults();
       "streams":   test_streams();
       "destage":   test_destage();
       "reclaim":   test_reclaim();
