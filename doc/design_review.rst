@@ -8,8 +8,8 @@ Kilsyth-BCM design review
 The plan was reviewed before design work began by reviewers who had no part in
 it and who worked from the requirements and the plan alone. A second reading of
 the plan against the requirements followed, and its cases are listed as S1 to
-S5. Cases found by the whole sign-off runs after the RTL freeze are listed as
-F1 onward. Each row below gives the failing case, its severity, the fix now in
+S5. Cases found after the RTL freeze, by the whole sign-off runs, the mutant
+check and the benches, are listed as F1 onward. Each row below gives the failing case, its severity, the fix now in
 the specification (or the reason for none) and the test or run that covers it.
 
 .. list-table::
@@ -207,3 +207,25 @@ the specification (or the reason for none) and the test or run that covers it.
        corner (layout section 1.5).
      - ``make check-current`` in signoff-3 (worst 0.268, Metal1 0.178), and the
        grid and ir checks of signoff-3
+   * - F3
+     - The base layout of release 1.0 held no spare cells, so a logic fix
+       found after the base layers are made would need new base layers.
+     - serious
+     - Sixty fixed groups of 12 spare gates (720 cells, with a tie cell for
+       each) stand on a grid over the logic region and along the lane
+       channels, out of the chains, repair and fill, with no row site more
+       than 150 um from a group (layout sections 1.6 and 9).
+     - the spares target of ``make check-targets`` (148.1 um), and every
+       check of the release 1.1 sign-off runs
+   * - F4
+     - Every bench run of the self-test had fault-free memories, so three
+       self-test mutants survived: the hit list collar's fail flag inverted
+       (15), bank 4's self-test address bit 7 inverted at the macro (25)
+       and the free map's self-test write enable stuck high (27).
+     - minor
+     - No RTL change. The bench's memory models carry a stuck-at or
+       coupling fault that the bench arms in the cell array, and the ``bist``
+       run repeats the self-test with faults in bank 4 (0xB4), the free map
+       and the hit list, checking ``bist_fail`` and every ``BIST_RESULT_k``
+       against the first failing address that March C- gives.
+     - bench run ``bist``, and the mutant check (15, 25 and 27 caught)
