@@ -5,6 +5,6 @@
 # ============================================================================
 set -euo pipefail
 
-for tool in gatesyn laypnr poppy eqcheck signoff verilator openroad; do
+for tool in gatesyn laypnr poppy eqcheck signoff verilator openroad sby; do
   command -v "$tool" >/dev/null || { echo "missing tool: $tool"; exit 1; }
 done

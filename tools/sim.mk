@@ -1,6 +1,6 @@
 # ============================================================================
 # sim.mk
-# Unit benches in the four-state simulator
+# Unit benches and the chip bench in the simulator
 # ============================================================================
 
 SIM_CACHE ?= $(PROJECT_DIR)/build/sim
@@ -31,3 +31,44 @@ unit-bist:
 	  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	  $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	  --top bist_kit_tb --cache $(SIM_CACHE)/bist_kit
+
+# ----------------------------------------------------------------------------
+# Chip bench from random two-state starts
+# ----------------------------------------------------------------------------
+
+# Every run of design.json, once for each start seed, with the chip in two
+# states from drawn register values and the bench itself in four. The
+# traffic seed stays at 1, so a failure points at the start state alone.
+# The simulator exits 0 on BENCH FAIL, so each log is judged by its lines.
+BENCH_RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8
+BENCH_RANDOM_DIR   ?= $(SIM_CACHE)/bench_random
+BENCH_RANDOM_FILES ?= tb/files.f
+
+BENCH_RANDOM_SIM = $(SIM_POPPY) sim --timescale 1ns/1ps --seed 1 --threads 1 --build-threads 2 \
+                     -f $(BENCH_RANDOM_FILES) --top kilsyth_tb \
+                     --two-state-module kilsyth_top --cache $(BENCH_RANDOM_DIR)/cache
+
+.PHONY: bench-random
+
+bench-random:
+	@rm -rf $(BENCH_RANDOM_DIR)/logs
+	@mkdir -p $(BENCH_RANDOM_DIR)/logs
+	@cd $(PROJECT_DIR) && python3 -c 'import json; d = json.load(open("design.json")); \
+	  [print(p, "+period_ns=%g" % d["clocks"][0]["period_ns"]) for p in d["bench"]["plusargs"]]' \
+	  > $(BENCH_RANDOM_DIR)/runs.txt
+	@cd $(PROJECT_DIR) && passed=0; failed=0; \
+	while read -r args; do \
+	  for seed in $(BENCH_RANDOM_SEEDS); do \
+	    name=$$(echo "$${args% +period_ns=*}" | tr -d '+' | tr ' =' ',-')_$$seed; \
+	    log=$(BENCH_RANDOM_DIR)/logs/$$name.log; \
+	    $(BENCH_RANDOM_SIM) --two-state=random:$$seed $$args < /dev/null > $$log 2>&1; status=$$?; \
+	    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	      passed=$$((passed + 1)); \
+	    else \
+	      failed=$$((failed + 1)); \
+	      echo "$$name: FAIL (exit $$status)"; grep -m 3 "BENCH FAIL" $$log; \
+	    fi; \
+	  done; \
+	done < $(BENCH_RANDOM_DIR)/runs.txt; \
+	echo "bench random: $$passed runs passed, $$failed failed"; \
+	test $$failed -eq 0 -a $$passed -gt 0 && echo "bench random: PASS" || { echo "bench random: FAIL"; exit 1; }
