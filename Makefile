@@ -23,6 +23,7 @@ include tools/gate_sim.mk
 include tools/bist_gate.mk
 include tools/pattern.mk
 include model/murphi/model.mk
+include formal/formal.mk
 
 .DEFAULT_GOAL := ci
 
@@ -54,7 +55,7 @@ early: $(BUILD_DIR)/placed.def
 # ----------------------------------------------------------------------------
 
 .PHONY: unit-tests
-unit-tests: unit-ports unit-alloc unit-engine unit-bist reset-x-rtl
+unit-tests: unit-ports unit-alloc unit-engine unit-bist reset-x-rtl bench-random proof
 
 # ----------------------------------------------------------------------------
 # Sign-off of the whole chip, outside continuous integration

@@ -470,6 +470,14 @@ The turnaround byte of a read covers the transfer of the request into the core
 and of the data back. ``spi_cs_n`` must stay high for at least 100 ns between
 frames.
 
+A command whose first byte is taken on the command bus after the 24th rising
+edge of ``spi_sck`` in a write frame is carried out with the written value.
+If the chip is idle at that edge, with no command waiting or in progress and
+no pass running, a background pass that the new value calls for runs ahead
+of that command. A command whose first byte is taken before that edge may be
+carried out with either value, because the frame and the command reach the
+core through separate synchronizers.
+
 ``spi_miso`` is held low while ``spi_cs_n`` is high and changes first on the
 frame's first falling edge of ``spi_sck``. The first 16 bits of every frame
 are therefore 0, whatever the previous frame ended with.

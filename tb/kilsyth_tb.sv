@@ -556,6 +556,22 @@ module kilsyth_tb;
   // Reset and counters
   // ==========================================================================
 
+  // A two-state simulator starts every register at a drawn value, and a
+  // clear that is already asserted then never acts, because it has no edge.
+  // rst_n is therefore held high for two bus cycles, so that each domain's
+  // reset synchronizer releases, and only then asserted. spi_sck is pulsed
+  // once inside that reset, because spi_cs_n has been high since time 0 and
+  // the registers that it clears take the clear only at a clock edge.
+  task automatic start_reset();
+    rst_n = 1'b1;
+    #(2 * BUS_PERIOD);
+    rst_n = 1'b0;
+    #(SPI_HALF);
+    spi_sck = 1'b1;
+    #(SPI_HALF);
+    spi_sck = 1'b0;
+  endtask
+
   // Hold reset over several edges of every running clock, then release it
   // between edges and time the rise of cmd_ready at the pins.
   task automatic reset_chip(bit offer_command = 1'b1);
@@ -1431,6 +1447,53 @@ module kilsyth_tb;
   endtask
 
   // ==========================================================================
+  // Test: a reclaim threshold written just ahead of a command
+  // ==========================================================================
+
+  // The read's first byte is taken at the first bus edge after the 24th bit
+  // of the frame that raises RECLAIM_SLOTS. The command FIFO is empty until
+  // then, so the reclaim pass that the new value calls for must run ahead of
+  // the read and drop the clean extent of exactly one bank.
+  task automatic test_slots_write();
+    bcm_command command;
+    int hits;
+
+    reset_chip();
+    use_quiet_settings();
+    set_register(REG_PREFETCH_DEPTH, 0);
+
+    // One clean extent in each bank
+    for (int i = 0; i < 8; i++)
+      settled_read(40_000 + i * 16, 16, command);
+    wait_quiet();
+    wait_passes();
+    expect_register(REG_FREE_SLOTS, 16'(2048 - 9), "slots before the threshold write");
+
+    hits = model.tally[READ_HIT];
+    cmd_hold = 1'b1;
+    command = bench.read(40_000, 128);
+    fork
+      set_register(REG_RECLAIM_SLOTS, 4095);
+      begin
+        @(negedge spi_cs_n);
+        repeat (24)
+          @(posedge spi_sck);
+        cmd_hold = 1'b0;
+      end
+    join
+    wait_quiet();
+    hits = model.tally[READ_HIT] - hits;
+    if (hits != 7)
+      bench.fail($sformatf("%s after RECLAIM_SLOTS 4095: %0d of 8 extents hit, expected 7 after one reclaim pass",
+                           command.text(), hits));
+
+    set_register(REG_RECLAIM_SLOTS, 0);
+    wait_passes();
+    model.settle_settings();
+    flush_and_check("threshold written ahead of a command");
+  endtask
+
+  // ==========================================================================
   // Fill from a run cache that a free has made stale
   // ==========================================================================
 
@@ -2059,9 +2122,7 @@ module kilsyth_tb;
       void'($urandom(seed));
     bench.trace = $test$plusargs("trace");
 
-    // Reset falls after time 0, so that flops with an asynchronous reset and
-    // a clock that is still stopped see an edge in a four-state simulator.
-    #1;
+    start_reset();
     slack_cycles = 10.0 * BUS_PERIOD / core_period + 6.0;
     $display("test %s seed %0d core period %0.2f ns", bench.test_name, seed, core_period);
 
@@ -2078,7 +2139,7 @@ module kilsyth_tb;
       "bist_faults": test_bist_faults();
       "streams":   test_streams();
       "destage":   test_destage();
-      "reclaim":   test_reclaim();
+      "reclaim":   begin test_reclaim(); test_slots_write(); end
       "errors":    test_errors();
       "resets":    test_resets();
       "straps":    test_straps();
