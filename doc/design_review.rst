@@ -229,3 +229,38 @@ the specification (or the reason for none) and the test or run that covers it.
        and the hit list, checking ``bist_fail`` and every ``BIST_RESULT_k``
        against the first failing address that March C- gives.
      - bench run ``bist``, and the mutant check (15, 25 and 27 caught)
+   * - F5
+     - The chip testbench failed on the RTL from every random two-state
+       start. Reset fell 1 ns after time 0, when a domain's reset
+       synchronizer could already hold 0, and ``spi_cs_n`` was high from
+       time 0, so some clears saw no edge.
+     - minor
+     - The bench holds ``rst_n`` high for two bus cycles, then asserts it,
+       and pulses ``spi_sck`` once in reset. No RTL change: the four-state
+       runs pass, and no register was found that a proper reset leaves
+       unknown.
+     - ``make bench-random`` (every run, eight seeds, in ``make ci``), and
+       the four-state reset check
+   * - F6
+     - Control mutant 96 lets ``RECLAIM_SLOTS`` take the SPI write two core
+       cycles early. The interface specification did not say when a command
+       sees a register written over SPI, so no test could hold the chip to a
+       point.
+     - minor
+     - Interface section 9.1 now states that a command whose first byte
+       follows the write's 24th SPI edge sees the new value, and that an
+       earlier one may see either. The mutant changes only commands inside
+       that window and stays listed as a survivor.
+     - bench run ``reclaim`` (threshold written, read at the first bus edge
+       after the frame), run record "Random two-state start and surviving
+       mutants"
+   * - F7
+     - Drawn mutant 30 flips page bit 3 of the stage-4 copy of a row that a
+       reclaim pass keeps.
+     - minor
+     - None needed: that copy is never written back, written to a bank or
+       taken by the tail, extension or destage logic in functional mode,
+       which a k-induction proof on the engine shows. The mutant stays
+       listed as a survivor.
+     - ``make proof`` (in ``make ci``), seen failing on a lane that writes
+       back every reclaimed row
