@@ -102,9 +102,9 @@ Supply     Pads  Nominal  Range            Feeds
 
 All 16 supply pads must be bonded. The core grid is fed through a core ring
 from one VDD and one VSS pad on every side, and the static drop was computed
-with those eight pads as its only sources. In signoff-3 it was 1.24% on VDD
-and 1.09% on VSS at the fast corner, against 3% for each rail, and the drop
-of the package and board comes on top of it. Sign-off gave 115.8 mW at the
+with those eight pads as its only sources. In signoff-4 it was 1.27% on VDD
+and 1.13% on VSS at the fast corner, against 3% for each rail, and the drop
+of the package and board comes on top of it. Sign-off gave 116.4 mW at the
 fast corner for the testbench's workload run, and no separate figure for
 IOVDD.
 
@@ -238,7 +238,7 @@ interface specification, section 3.3.
 --------
 
 In scan mode every register except the first stages of the synchronizers is
-in one of eight chains, 918 or 919 registers long in the layout of signoff-3,
+in one of eight chains, 918 or 919 registers long in the layout of signoff-4,
 with two lockup latches. Chain i enters at ``cmd_data[i]`` and leaves at
 ``res_data[i]``, and the layout flow writes the lengths and order of the
 chains to ``scan_chains.txt`` in its build folder. The tester conditions are
@@ -530,7 +530,7 @@ every mismatch, decodes each read from the driven ``spi_sck`` and
 generates the pattern and runs the three replays below, and
 ``make pattern-rtl`` replays the pattern on the RTL.
 
-The results on the routed netlist of signoff-3 (commit 6ebe744), and on
+The results on the routed netlist of signoff-4 (commit d47b5ae), and on
 its RTL, are listed below.
 
 =========================  ==================================  =====================================
@@ -587,17 +587,17 @@ gate-level simulation         the scan shift, reset and self-test checks and
 scan capture                  not simulated, and no scan pattern set or fault
                               coverage figure exists
 extra design rules            the kit's extra decks are left out in the release
-                              configuration. Run once on their own on the final
-                              layout, five of six ended with no marker, and
-                              the n-well deck had not ended after 3 hours 20
-                              minutes
+                              configuration. Run once on their own on the layout
+                              of release 1.0, five of six ended with no
+                              marker, and the n-well deck had not ended after
+                              3 hours 20 minutes
 memories and pad cells        black boxes in DRC and LVS. The 687 Pad.fR
                               markers where a bond pad meets its pad cell are
                               not counted
 antennas                      the inputs of the pad cells and bond pads carry
                               no antenna values in their LEF
 current density               static, from the mean power of the workload run
-                              at the fast corner, worst 0.268 of the DC limit.
+                              at the fast corner, worst 0.269 of the DC limit.
                               Peak and RMS currents were not judged
 static drop                   static only, with ideal supplies at the pads and
                               the pads' own current left out. IOVDD and IOVSS

@@ -159,18 +159,27 @@ scan test would see it.
 4. Mutant figures
 =================
 
-The sign-off command's mutant check gave the figures below before and after
-these changes. Mutants 10 and 98 hung before and failed a run after, and
-both count as caught. No other verdict changed.
+The sign-off command's mutant check gave the figures below in signoff-3
+(release 1.0) and in signoff-4 (commit d47b5ae), which holds the self-test
+run with faulty memories, the register-write test of section 2 and the
+random two-state start. The self-test run catches mutants 15, 25 and 27
+(a collar's fail flag, bank 4's self-test address bit 7 and the free map's
+self-test write enable). Mutants 10 and 98 hang the straps run in
+signoff-4, which the command counts as caught.
 
-==========  ==================  ==================
-Set         Before              After
-==========  ==================  ==================
-drawn       26 of 30, 86.667%   26 of 30, 86.667%
-control     19 of 20, 95%       19 of 20, 95%
-mutant 30   survived            survived
-mutant 96   survived            survived
-==========  ==================  ==================
+=============  ==================  ==================
+Set            signoff-3           signoff-4
+=============  ==================  ==================
+drawn          26 of 30, 86.667%   29 of 30, 96.667%
+control        19 of 20, 95%       19 of 20, 95%
+mutants 15,    survived            caught
+25 and 27
+mutant 30      survived            survived
+mutant 96      survived            survived
+=============  ==================  ==================
+
+The check's lines for the two survivors are quoted in the run record
+"Fourth sign-off run", section 2.
 
 5. Not checked
 ==============

@@ -30,6 +30,7 @@ route-12    3ee9f15  GDS              +0.26    0.0      +0.13    0         0    
 route-13    cbcf006  GDS              +0.26    0.0      +0.13    0         0     0.86 cells  eco_rc_corners
 signoff-3   6ebe744  sign-off         +0.37    0.0      +0.07    0         0     0.86 cells  third_signoff
 release-1   34c6616  release          +0.37    0.0      +0.07    0         0     0.86 cells  release_1_0
+signoff-4   d47b5ae  sign-off         +0.24    0.0      +0.05    0         0     0.88 cells  fourth_signoff
 ==========  =======  ===============  =======  =======  =======  ========  ====  ==========  =================
 
 The DRC column of signoff-1 reads n/f because its DRC deck had not finished
@@ -52,7 +53,10 @@ ECO's setup margin, which changed no wire (its final DEF equals route-12's).
 Route-10's ECO figure of +0.46 ns read -0.017 ns in sign-off, and route-11's
 +0.04 ns read -0.018 ns. The router's own count after repair on route-12 was
 786 tracks over the adjusted capacity on 570 gcell edges. Signoff-3 is the
-closing run from a clean checkout, and ``runs/signoff.csv`` holds its figures,
+closing run from a clean checkout, and ``runs/signoff.csv`` held its figures,
 as the sign-off command's ``--record`` wrote them. Release-1 is the run of
 release 1.0 with the command's release bars, from a clean checkout, and its
 figures equal signoff-3's.
+
+Signoff-4 is the closing run of commit d47b5ae from a clean checkout, the
+first with spare cells, and ``runs/signoff.csv`` holds its figures.
