@@ -210,7 +210,7 @@ section 3).
 
 The 60 groups hold 720 spare cells, 2.1% of the 34,134 logic cells that the
 sign-off command counts in release 1.0, with 720 tie cells beside them. The
-spares and ties cover 17,476 um2, 0.56% of the core less the keep-out, which
+spares and ties cover 18,725 um2, 0.60% of the core less the keep-out, which
 the floorplan report gives apart from the logic's utilization. The largest
 distance from a row site to the centre of its nearest group is 148.1 um, at
 the channel mouth of the third pair.
@@ -670,68 +670,117 @@ grid step, and each tile array is moved down onto the grid afterwards.
 8. Results at routing
 =====================
 
-The figures of route-7 (commit 60779ac) through the stages are listed below.
-Timing in the flow is taken with the functional constraints at the slow
-corner where no corner is named, with placement estimates at the tree, route
-estimates at global routing and extracted wires after the ECO.
+The figures below are those of the signoff-4 build, made from a clean
+checkout of commit d47b5ae, as ``make route-figures`` gives them. They are
+the baseline against which later work on the clock tree and the hold
+buffers is judged. Timing in the flow is taken with the functional
+constraints, with placement estimates at the tree, route estimates at global
+routing and extracted wires from detailed routing on.
+
+The final database holds the cells below, told apart by their instance
+names.
+
+======================================  =========  ==============================
+Kind                                    Cells      Note
+======================================  =========  ==============================
+logic, registers included               33,228
+tie cells of the logic                  1,716
+clock buffers and inverters             2,014      tree and SRAM clock branch
+hold buffers                            3,666      1,511 at the tree, 575 at
+                                                   global routing, 1,405 and 175
+                                                   in the ECO of func and mbist
+setup repair buffers                    6,235
+design rule repair buffers              1,083      fanout, slew, capacitance and
+                                                   wire length
+scan cells of the flow                  1,071      lockup latches, scan_en
+                                                   buffers, scan-out muxes
+antenna diodes                          13
+spare cells and their ties              1,440      720 and 720
+SRAM macros                             10
+pad ring                                348        pads, bond pads, corners,
+                                                   fillers
+filler cells                            341,316
+======================================  =========  ==============================
+
+The clock trees are given below at the slow corner with extracted wires, in
+ns from the clock edge at the pin. Arrivals are taken at the pad's output
+and at the register clock pins, and the skew is the spread of the register
+arrivals. The SRAM lead is the register mean less the arrival at each SRAM
+clock pin. Buffers and levels count the buffers and inverters on each
+clock's paths.
+
+=========  =========  =======  ======  =====  ===============  =====  ===============
+Clock      Registers  Buffers  Levels  Pad    Registers        Skew   SRAM lead
+=========  =========  =======  ======  =====  ===============  =====  ===============
+core_clk   6,961      1,920    8       2.528  4.219 to 4.748   0.530  0.615 to 0.865
+                                              (mean 4.397)            (20 pins)
+bus_clk    365        79       6       2.546  3.793 to 4.006   0.213  0.102 (2 pins)
+spi_sck    57         16       6       2.597  3.609 to 3.791   0.182  no SRAM
+=========  =========  =======  ======  =====  ===============  =====  ===============
+
+Routing gave the figures below.
 
 ======================================  =====================================
 Figure                                  Value
 ======================================  =====================================
-cells after legalization                43,533 (2,253 tie cells merged)
-clock buffers of core_clk               1,268 in 11 levels
-core_clk tree latency                   1.82 to 2.61 ns (0.80 ns skew)
-mean arrival of the 6,958 core_clk      2.18 ns
-registers
-SRAM clock lead                         0.51 to 0.86 ns
-worst setup slack after the tree        +0.233 ns
-hold buffers (tree, global route, ECO)  1,597, 416, 1,685
-global route, tracks over the           12,438 on 5,346 gcell edges, all
-adjusted capacity                       with free tracks
-global route after repair               one gcell edge over its free tracks
-tightest global route area              137% of what detailed routing fills,
-                                        1.3% of the die above 100%
-worst setup slack at global routing     +0.57 ns
-detailed routing violations             0
-antenna repair                          8 jumpers, 12 diodes
-signal wire                             4.58 m, 382,885 vias
-filler cells                            348,358
-design area at finish                   1,728,472 um2 (54%)
-worst setup slack, extracted, func      +0.360 ns slow, +3.898 ns fast
-worst hold slack, extracted, func       +0.271 ns slow, +0.121 ns fast
-worst hold slack, extracted, mbist      +0.287 ns slow, +0.121 ns fast
+global route, tracks over the           988 on 654 gcell edges, all with
+adjusted capacity                       free tracks
+global route after repair               1,075 on 721 gcell edges, all with
+                                        free tracks
+tightest global route area              101% of what detailed routing fills,
+                                        at (907.2, 806.4) um, no area of the
+                                        die above 100%
+detailed routing violations             0 after routing and after each ECO
+antenna repair                          179 jumpers, 13 diodes
+signal and clock wire                   4.40 m, 401,094 vias
+design area at finish                   1,754,256 um2 (55%)
 ======================================  =====================================
 
-The global route of route-7 is far tighter than those of the netlists
-before it, which stayed under 1,800 tracks over the adjusted
-capacity with no edge over its free tracks. Its tightest area lies west of the
-second bank pair, and the router dropped the non-default rule of 11 clock
-nets there to make room. Detailed routing still ended without a violation,
-but the placement density of section 5 leaves little room for further growth
-of the netlist.
+The worst slack through the stages is listed below. The detailed routing
+row is taken before the ECO, which repairs its hold miss of 12 ps (35 ps in
+total) at the fast corner.
 
-Each stage of the router took under a minute on four threads.
+======================  ======  =========  ========
+Stage                   Corner  Setup      Hold
+======================  ======  =========  ========
+clock tree              slow    +0.636     +0.101
+clock tree              fast    +3.232     +0.100
+global routing          slow    +0.356     +0.250
+global routing          fast    +3.353     +0.100
+detailed routing        slow    +0.101     +0.012
+detailed routing        fast    +3.699     -0.012
+ECO, func               slow    +0.100     +0.292
+ECO, func               fast    +3.699     +0.137
+ECO, mbist              slow    +0.103     +0.292
+ECO, mbist              fast    +3.699     +0.137
+======================  ======  =========  ========
+
+Setup slack falls by 0.28 ns from the tree to global routing and by 0.26 ns
+more with extracted wires. The ECO's setup repair works to a margin of
+0.1 ns at the flow's RC, and the sign-off command measures more slack on
+the same layout (section 8.1). Hold repair adds most of its buffers at the
+tree and in the ECO of func.
 
 8.1 Sign-off
 ------------
 
-The layout of commit 6ebe744 was built from a clean checkout and judged by
-a whole sign-off run, signoff-3, in the modes func, mbist and shift and at
+The layout of commit d47b5ae was built from a clean checkout and judged by
+a whole sign-off run, signoff-4, in the modes func, mbist and shift and at
 the three corners, with the static drop at the fast corner. The results of
-the layout checks are listed below. The run record "Third sign-off run"
+the layout checks are listed below. The run record "Fourth sign-off run"
 gives the rest.
 
 ============  ==========  ====================================================
 Check         Items       Result
 ============  ==========  ====================================================
-slack         60 of 60    setup +0.365 ns (func, slow), hold +0.071 ns
+slack         60 of 60    setup +0.238 ns (func, slow), hold +0.051 ns
                           (shift, fast)
 clocks        18 of 18
 electrical    28 of 28    the 13 board-facing outputs within their tables
-placement     3 of 3      cell area 861,310 um2
+placement     3 of 3      cell area 884,418 um2
 macros        15 of 15
 grid          11 of 11
-ir            2 of 2      static drop VDD 1.24%, VSS 1.09% at 115.8 mW
+ir            2 of 2      static drop VDD 1.27%, VSS 1.13% at 116.4 mW
 routing       6 of 6      no router marker
 antenna       1 of 1      the pad and bond pad inputs have no antenna values
                           in their LEF and are not checked
@@ -740,23 +789,24 @@ lvs           25 of 25    memories and pad cells as black boxes
 ============  ==========  ====================================================
 
 The grid's current density, from the run's own IR currents at the fast
-corner and the DC limits of the technology LEF, peaks at 0.268 of the limit
-on a TopVia2 array of VDD. The Metal1 rails reach 0.174 (VDD) and 0.178
+corner and the DC limits of the technology LEF, peaks at 0.269 of the limit
+on a TopVia2 array of VDD. The Metal1 rails reach 0.201 (VDD) and 0.176
 (VSS). The IR solver threads part of each rail's current through the
 supply-pin fingers of the cells along it, and the check judges those pieces
-on the rail's 0.44 um width, where they reach 0.116. Judged on a finger's
-own 0.26 um, they read 0.20, so either reading leaves a margin of about 80%
-on Metal1.
+on the rail's 0.44 um width. In signoff-3 they reached 0.116 so, and 0.20
+when judged on a finger's own 0.26 um, which leaves a margin of about 80%
+on Metal1 either way.
 
 8.2 Open items
 --------------
 
-The kit's extra rule decks are left out of the sign-off configuration and
-were run once on their own on the final layout (run record "Third sign-off
-run", section 4). Five of the six ended with no marker. The deck of the
-n-well rules had not ended after 3 hours 20 minutes on one thread, so those
-rules are unchecked. The fill is not read back into timing. The current
-density is static, from the mean power of the bench's workload run.
+The kit's extra rule decks are left out of the sign-off configuration. On
+the layout of release 1.0 five of the six ended with no marker, and the deck
+of the n-well rules had not ended after 3 hours 20 minutes on one thread
+(run record "Third sign-off run", section 4). It was started again on the
+layout of signoff-4 with about five hours. The fill is not read back into
+timing. The current density is static, from the mean power of the bench's
+workload run.
 
 9. Metal-only fixes
 ===================
