@@ -6,32 +6,33 @@ Every run that decided something is listed below, newest last, with a record
 of its own where named. Figures are from the run's own reports. A dash means
 that the run did not reach the stage that gives the figure.
 
-==========  =======  ===============  =======  =======  =======  ========  ====  ==========  =================
-Run         Commit   Stage reached    WNS ns   TNS ns   Hold ns  Overflow  DRC   Area mm2    Record
-==========  =======  ===============  =======  =======  =======  ========  ====  ==========  =================
-synth-l6    91d95bf  synthesis        --       --       --       --        --    0.53 cells  lane_count
-synth-l8    91d95bf  synthesis        -1.34    -161.5   --       --        --    0.62 cells  lane_count
-synth-l10   91d95bf  synthesis        --       --       --       --        --    0.71 cells  lane_count
-route-1     e996318  GDS              -5.47    -35.3    -0.63    0         0     0.85 cells  route_signoff
-branch-1-6  e71234a  clock tree       +0.75    0.0      +0.10    --        --    --          sram_clock_branch
-route-2     e71234a  final DEF        +0.31    0.0      +0.07    0         0     0.85 cells  route_signoff
-route-3     e665dea  final DEF        met      0.0      met      0         0     0.85 cells  route_signoff
-route-4     e665dea  final DEF        +0.31    0.0      +0.07    0         0     0.86 cells  route_signoff
-route-5     170b4a8  GDS              +0.12    0.0      +0.08    0         0     0.86 cells  route_signoff
-route-6     e19fa31  GDS              +0.19    0.0      +0.06    0         0     0.86 cells  route_signoff
-route-7     60779ac  GDS              +0.17    0.0      +0.05    1         0     0.86 cells  route_signoff
-signoff-1   a12347e  sign-off         +0.17    0.0      +0.05    0         n/f   0.86 cells  first_signoff
-route-8     86b8985  GDS              +0.29    0.0      +0.12    0         0     0.87 cells  second_signoff
-route-9     ab33107  GDS              +0.42    0.0      +0.12    0         0     0.87 cells  second_signoff
-signoff-2   01c26ed  sign-off         +0.39    0.0      +0.06    0         0     0.87 cells  second_signoff
-route-10    4dfc100  GDS              +0.46    0.0      +0.12    0         0     0.86 cells  grid_current_density
-route-11    3301dd2  final DEF        +0.04    0.0      +0.12    0         0     0.86 cells  eco_rc_corners
-route-12    3ee9f15  GDS              +0.26    0.0      +0.13    0         0     0.86 cells  grid_current_density
-route-13    cbcf006  GDS              +0.26    0.0      +0.13    0         0     0.86 cells  eco_rc_corners
-signoff-3   6ebe744  sign-off         +0.37    0.0      +0.07    0         0     0.86 cells  third_signoff
-release-1   34c6616  release          +0.37    0.0      +0.07    0         0     0.86 cells  release_1_0
-signoff-4   d47b5ae  sign-off         +0.24    0.0      +0.05    0         0     0.88 cells  fourth_signoff
-==========  =======  ===============  =======  =======  =======  ========  ====  ==========  =================
+===========  =======  ===============  =======  =======  =======  ========  ====  ==========  =================
+Run          Commit   Stage reached    WNS ns   TNS ns   Hold ns  Overflow  DRC   Area mm2    Record
+===========  =======  ===============  =======  =======  =======  ========  ====  ==========  =================
+synth-l6     91d95bf  synthesis        --       --       --       --        --    0.53 cells  lane_count
+synth-l8     91d95bf  synthesis        -1.34    -161.5   --       --        --    0.62 cells  lane_count
+synth-l10    91d95bf  synthesis        --       --       --       --        --    0.71 cells  lane_count
+route-1      e996318  GDS              -5.47    -35.3    -0.63    0         0     0.85 cells  route_signoff
+branch-1-6   e71234a  clock tree       +0.75    0.0      +0.10    --        --    --          sram_clock_branch
+route-2      e71234a  final DEF        +0.31    0.0      +0.07    0         0     0.85 cells  route_signoff
+route-3      e665dea  final DEF        met      0.0      met      0         0     0.85 cells  route_signoff
+route-4      e665dea  final DEF        +0.31    0.0      +0.07    0         0     0.86 cells  route_signoff
+route-5      170b4a8  GDS              +0.12    0.0      +0.08    0         0     0.86 cells  route_signoff
+route-6      e19fa31  GDS              +0.19    0.0      +0.06    0         0     0.86 cells  route_signoff
+route-7      60779ac  GDS              +0.17    0.0      +0.05    1         0     0.86 cells  route_signoff
+signoff-1    a12347e  sign-off         +0.17    0.0      +0.05    0         n/f   0.86 cells  first_signoff
+route-8      86b8985  GDS              +0.29    0.0      +0.12    0         0     0.87 cells  second_signoff
+route-9      ab33107  GDS              +0.42    0.0      +0.12    0         0     0.87 cells  second_signoff
+signoff-2    01c26ed  sign-off         +0.39    0.0      +0.06    0         0     0.87 cells  second_signoff
+route-10     4dfc100  GDS              +0.46    0.0      +0.12    0         0     0.86 cells  grid_current_density
+route-11     3301dd2  final DEF        +0.04    0.0      +0.12    0         0     0.86 cells  eco_rc_corners
+route-12     3ee9f15  GDS              +0.26    0.0      +0.13    0         0     0.86 cells  grid_current_density
+route-13     cbcf006  GDS              +0.26    0.0      +0.13    0         0     0.86 cells  eco_rc_corners
+signoff-3    6ebe744  sign-off         +0.37    0.0      +0.07    0         0     0.86 cells  third_signoff
+release-1    34c6616  release          +0.37    0.0      +0.07    0         0     0.86 cells  release_1_0
+signoff-4    d47b5ae  sign-off         +0.24    0.0      +0.05    0         0     0.88 cells  fourth_signoff
+release-1.1  0900f0e  release          +0.24    0.0      +0.05    0         0     0.88 cells  release_1_1
+===========  =======  ===============  =======  =======  =======  ========  ====  ==========  =================
 
 The DRC column of signoff-1 reads n/f because its DRC deck had not finished
 when the record was written.
@@ -60,3 +61,5 @@ figures equal signoff-3's.
 
 Signoff-4 is the closing run of commit d47b5ae from a clean checkout, the
 first with spare cells, and ``runs/signoff.csv`` holds its figures.
+Release-1.1 is the run of release 1.1 with the command's release bars, from
+a clean checkout, and its figures equal signoff-4's.
