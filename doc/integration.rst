@@ -587,10 +587,10 @@ gate-level simulation         the scan shift, reset and self-test checks and
 scan capture                  not simulated, and no scan pattern set or fault
                               coverage figure exists
 extra design rules            the kit's extra decks are left out in the release
-                              configuration. Run once on their own on the layout
-                              of release 1.0, five of six ended with no
-                              marker, and the n-well deck had not ended after
-                              3 hours 20 minutes
+                              configuration, because the n-well deck alone takes
+                              about four hours. Run once on their own on the
+                              layout of release 1.1, all six ended with no
+                              marker
 memories and pad cells        black boxes in DRC and LVS. The 687 Pad.fR
                               markers where a bond pad meets its pad cell are
                               not counted

@@ -800,13 +800,12 @@ on Metal1 either way.
 8.2 Open items
 --------------
 
-The kit's extra rule decks are left out of the sign-off configuration. On
-the layout of release 1.0 five of the six ended with no marker, and the deck
-of the n-well rules had not ended after 3 hours 20 minutes on one thread
-(run record "Third sign-off run", section 4). It was started again on the
-layout of signoff-4 with about five hours. The fill is not read back into
-timing. The current density is static, from the mean power of the bench's
-workload run.
+The kit's extra rule decks are left out of the sign-off configuration,
+because the deck of the n-well rules takes about four hours on one thread.
+All six were run once on their own on the layout of signoff-4 and ended with
+no marker (run record "Release 1.1 run", section 4). The fill is not read
+back into timing. The current density is static, from the mean power of the
+bench's workload run.
 
 9. Metal-only fixes
 ===================

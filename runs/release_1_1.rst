@@ -84,6 +84,14 @@ made from smaller leaf clusters on the new placement (2,014 clock buffers
 against 1,334, and 594 fewer hold buffers). The slack change was not traced
 to one cause, and why the clusters shrank was not found.
 
+Both tree steps ran the same commands on the same 7,406 sinks of
+core_clk, and the tree builder reported 1,621 leaf buffers against 1,065.
+The registers are no less dense in release 1.1. A count of the registers
+within 10, 20 and 30 um of each register on the two legalized databases
+gave 1.04, 5.61 and 12.20 in release 1.0 and 1.03, 5.62 and 12.24 in
+release 1.1, although the median register moved by 37 um. That count was
+made with a scratch script that is not kept.
+
 4. Extra design rules
 =====================
 
@@ -91,25 +99,41 @@ The kit's extra rule decks were run on their own with ``signoff run --only
 drc`` and a configuration that differs from the project's in
 ``extra_rules = true`` and ``patience = 18``, with its own output folder,
 on the GDS of signoff-4, which is the GDS of this release apart from the
-stream's date stamps (the final DEF is the same file). The run started at
-20:44 and the deck of the n-well rules at 20:56. The state when this record
-was written, at 23:15, is listed below.
+stream's date stamps (the final DEF is the same file). The earlier run at
+``patience = 12`` had not timed out after 3 hours 29 minutes, so this one
+was given at least about five hours. It ran beside the other runs of this
+release on eight jobs and ended as below after 15,625 s (4 hours 20
+minutes), with 863 rules run and density.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 15625 s
+   SIGNOFF PARTIAL kilsyth (not signed off): 1 passed; not run: lock, ...
+
+Every deck ended with no marker that counts. The times below are taken
+from the start and end of each deck's log and report.
 
 =====================  ====================  ================================
-Deck                   Rules                 State at 23:15
+Deck                   Rules                 Outcome
 =====================  ====================  ================================
-main, front and back   main rules            0 markers; 687 Pad.fR markers
-                                             inside the pad cells, not counted
-density                density rules         0 markers
-extra 1, 2, 3          LU.a, LU.d, LU.d1     0 markers
-extra 5                M1.c and on           0 markers
-extra 4                LU.c, LU.c1           running, 2 hours 19 minutes
-extra 0                NW.a and on (wells)   running, 2 hours 19 minutes
+main, front, back and  main rules            0 markers; 687 Pad.fR markers
+wells                                        inside the pad cells, not counted
+density                density rules         0 markers, 29 minutes
+extra 1, 2, 3          LU.a, LU.d, LU.d1     0 markers, 25 to 33 minutes each
+extra 5                M1.c and on           0 markers, 18 minutes
+extra 4                LU.c, LU.c1           0 markers, 2 hours 59 minutes
+extra 0                NW.a and on: wells,   0 markers, 4 hours 8 minutes
+                       Activ, GatPoly,
+                       implants, contacts,
+                       devices, pads, seal
+                       ring and MIM
 =====================  ====================  ================================
 
-The earlier run at ``patience = 12`` had not timed out after 3 hours 29
-minutes, so ``patience = 18`` leaves the deck at least about five hours.
-The n-well rules stay unchecked on this layout until the deck ends.
+The n-well rules are therefore checked on the layout of release 1.1 and
+clean, and the kit's DRC passes with its extra rules, on one run of the
+command. The project's configuration still leaves the extra rules out,
+because the deck of the n-well rules alone takes about four hours on one
+thread.
 
 5. Not checked
 ==============

@@ -32,6 +32,7 @@ signoff-3    6ebe744  sign-off         +0.37    0.0      +0.07    0         0   
 release-1    34c6616  release          +0.37    0.0      +0.07    0         0     0.86 cells  release_1_0
 signoff-4    d47b5ae  sign-off         +0.24    0.0      +0.05    0         0     0.88 cells  fourth_signoff
 release-1.1  0900f0e  release          +0.24    0.0      +0.05    0         0     0.88 cells  release_1_1
+extra-drc    d47b5ae  extra DRC        --       --       --       --        0     --          release_1_1
 ===========  =======  ===============  =======  =======  =======  ========  ====  ==========  =================
 
 The DRC column of signoff-1 reads n/f because its DRC deck had not finished
@@ -62,4 +63,6 @@ figures equal signoff-3's.
 Signoff-4 is the closing run of commit d47b5ae from a clean checkout, the
 first with spare cells, and ``runs/signoff.csv`` holds its figures.
 Release-1.1 is the run of release 1.1 with the command's release bars, from
-a clean checkout, and its figures equal signoff-4's.
+a clean checkout, and its figures equal signoff-4's. Extra-drc ran the kit's
+extra rule decks alone on the GDS of signoff-4, the n-well deck included,
+and found no marker.

@@ -41,9 +41,9 @@ netlist = [
 # Design rule decks
 # ----------------------------------------------------------------------------
 
-# The kit's extra rules run on one thread each and had not ended after 53
-# minutes on this die, so the run leaves them out as a release does. Three
-# of the six extra decks that did end in the first whole run found nothing.
+# The kit's extra rules run on one thread each, and the deck of the n-well
+# rules alone takes about four hours on this die, so the run leaves them out
+# as a release does. All six ended clean in a run of their own.
 [decks]
 extra_rules = false
 
