@@ -78,7 +78,7 @@ SIGNOFF_ARGS ?=
 signoff-run:
 	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/kilsyth
 
-own-checks: scan-shift reset-x bist-gate pattern check-targets check-bond-map check-current
+own-checks: scan-shift reset-x bist-gate pattern check-targets check-clock-targets check-bond-map check-current
 
 # ----------------------------------------------------------------------------
 # Current density of the grid

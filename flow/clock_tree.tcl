@@ -16,6 +16,8 @@ set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 source $flow_dir/scan_timing.tcl
+source $flow_dir/hold_margin.tcl
+set_hold_margin $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
@@ -85,18 +87,63 @@ puts [format "core_clk registers: %d, mean arrival %.3f ns" [llength $register_p
 # ------------------------------------------------------------------------------
 # Early SRAM branch
 # ------------------------------------------------------------------------------
-# Each SRAM gets a buffer of its own beside its clock pins, with its functional
-# and self-test clock pins on one net. The buffer input is tried on a few nets
-# of the tree, and the net that brings the pins nearest the middle of the
-# planned lead, measured against the mean of the registers, is kept.
+# Each SRAM gets a branch of its own, with its functional and self-test clock
+# pins on one net. The first buffer of the branch stands beside the driver of
+# the tree net that feeds it, so the tree net only sees one more input pin and
+# the registers below it keep their latency. Repeaters follow at most
+# SRAM_CLOCK_SPACING apart on the way to the SRAM. The branch is tried on a
+# dozen nets of the tree, each with each buffer size of SRAM_CLOCK_BUFFER, and
+# the choice that brings the pins nearest the planned lead, measured against
+# the mean of the registers, is kept.
 set lead_min $::env(SRAM_CLOCK_LEAD_MIN)
 set lead_max $::env(SRAM_CLOCK_LEAD_MAX)
-set lead_aim [expr {($lead_min + $lead_max) / 2.0}]
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set lead_aim $::env(SRAM_CLOCK_LEAD_AIM)
+set spacing [expr {$::env(SRAM_CLOCK_SPACING) * $dbu}]
+set buffer_masters [lmap name $::env(SRAM_CLOCK_BUFFER) {[ord::get_db] findMaster $name}]
 
-# Delay of the branch buffer and its wires, used only to rank the nets before
+# Delay of one branch buffer with its wire, used only to rank the nets before
 # they are tried.
-set branch_delay 0.2
+set stage_delay 0.2
+
+proc build_branch {block master name tap pins spacing} {
+  lassign [[net_driver $tap] getAvgXY] found from_x from_y
+  lassign [[lindex $pins 0] getAvgXY] found to_x to_y
+  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set stages [expr {max(1, int(ceil(double($length) / $spacing)))}]
+  set cells {}
+  set input $tap
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block $master ${name}_buffer_$stage]
+    set x [expr {int($from_x + ($to_x - $from_x) * $stage / double($stages))}]
+    set y [expr {int($from_y + ($to_y - $from_y) * $stage / double($stages))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    if {$stage == $stages - 1} {
+      set output [odb::dbNet_create $block $name]
+    } else {
+      set output [odb::dbNet_create $block ${name}_$stage]
+    }
+    $output setSigType CLOCK
+    [$buffer findITerm X] connect $output
+    lappend cells $buffer $output
+    set input $output
+  }
+  foreach iterm $pins {
+    $iterm connect $input
+  }
+  return $cells
+}
+
+proc remove_branch {cells pins} {
+  foreach iterm $pins {
+    $iterm disconnect
+  }
+  foreach {buffer output} $cells {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
 
 set srams [dict create]
 foreach iterm $sram_pins {
@@ -116,10 +163,16 @@ set leads {}
 foreach inst [lmap entry [lsort -integer -decreasing -index 0 $order] {lindex $entry 1}] {
   set pins [dict get $srams $inst]
   set first [lindex $pins 0]
+  set pin_name [[$first getMTerm] getName]
+
+  set old_nets {}
+  foreach iterm $pins {
+    lappend old_nets [$iterm getNet]
+    $iterm disconnect
+  }
 
   # Candidate nets are those of tree buffers within reach of the pins that can
-  # take one more load. The pad's own net is left out, since a long wire there
-  # slows the whole tree. The few whose arrival promises the lead best are
+  # take one more load. The few whose arrival promises the lead best are
   # tried.
   lassign [$first getAvgXY] found pin_x pin_y
   lassign [core_clock_sinks $root_net] register_pins sram_pins tree_buffers
@@ -136,49 +189,47 @@ foreach inst [lmap entry [lsort -integer -decreasing -index 0 $order] {lindex $e
       continue
     }
     lassign [$output getAvgXY] found driver_x driver_y
-    set distance [expr {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / double($dbu)}]
-    if {$distance > $::env(SRAM_CLOCK_REACH)} {
+    set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
+    if {$distance > $::env(SRAM_CLOCK_REACH) * $dbu} {
       continue
     }
-    set promise [expr {$register_mean - [pin_arrival $buffer_inst X] - $branch_delay}]
+    set stages [expr {max(1, int(ceil(double($distance) / $spacing)))}]
+    set promise [expr {$register_mean - [pin_arrival $buffer_inst X] - $stage_delay * $stages}]
     lappend ranked [list [expr {abs($promise - $lead_aim)}] $net]
   }
-  set candidates [lmap entry [lrange [lsort -real -index 0 $ranked] 0 5] {lindex $entry 1}]
+  # The pad's own net has room for more loads and is the earliest of all, so
+  # the SRAMs far from the pad can reach their lead from it.
+  lassign [[net_driver $root_net] getAvgXY] found driver_x driver_y
+  set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
+  set stages [expr {max(1, int(ceil(double($distance) / $spacing)))}]
+  set promise [expr {$register_mean - [pin_arrival [[net_driver $root_net] getInst] p2c] - $stage_delay * $stages}]
+  lappend ranked [list [expr {abs($promise - $lead_aim)}] $root_net]
+  set candidates [lmap entry [lrange [lsort -real -index 0 $ranked] 0 11] {lindex $entry 1}]
 
   set name "sram_clock_[llength $leads]"
-  set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  set branch [odb::dbNet_create $block $name]
-  $branch setSigType CLOCK
-  [$buffer findITerm X] connect $branch
-
-  set old_nets {}
-  foreach iterm $pins {
-    lappend old_nets [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $branch
-  }
-
   set best ""
   set best_error 1e9
   foreach net $candidates {
-    [$buffer findITerm A] connect $net
-    estimate_parasitics -placement
-    set lead [expr {[mean_arrival $register_pins] - [pin_arrival $inst [[$first getMTerm] getName]]}]
-    set error [expr {abs($lead - $lead_aim)}]
-    if {$error < $best_error} {
-      set best $net
-      set best_error $error
-      set best_lead $lead
+    foreach master $buffer_masters {
+      set cells [build_branch $block $master $name $net $pins $spacing]
+      estimate_parasitics -placement
+      set lead [expr {[mean_arrival $register_pins] - [pin_arrival $inst $pin_name]}]
+      set error [expr {abs($lead - $lead_aim)}]
+      if {$error < $best_error} {
+        set best $net
+        set best_master $master
+        set best_error $error
+        set best_lead $lead
+      }
+      remove_branch $cells $pins
     }
-    [$buffer findITerm A] disconnect
   }
   if {$best eq ""} {
     utl::error FLW 701 "No net of the tree within reach of [$inst getName]"
   }
-  [$buffer findITerm A] connect $best
-  puts [format "SRAM clock branch %-50s from %-28s lead %.3f ns" [$inst getName] [$best getName] $best_lead]
+  set cells [build_branch $block $best_master $name $best $pins $spacing]
+  puts [format "SRAM clock branch %-50s from %-28s %d of %s, lead %.3f ns" \
+    [$inst getName] [$best getName] [expr {[llength $cells] / 2}] [$best_master getName] $best_lead]
 
   # Old leaves with no loads left are taken out, up the tree.
   foreach net [lsort -unique $old_nets] {
@@ -194,7 +245,7 @@ foreach inst [lmap entry [lsort -integer -decreasing -index 0 $order] {lindex $e
       set net $next
     }
   }
-  lappend leads [list $inst $buffer $branch]
+  lappend leads [list $inst $cells]
 }
 
 detailed_placement
@@ -213,9 +264,12 @@ foreach inst $tree_buffers {
 }
 
 # ------------------------------------------------------------------------------
-# Timing repair at both corners
+# Setup repair at both corners
 # ------------------------------------------------------------------------------
-repair_timing_helper
+# Hold is left to global routing and the ECO. On placement estimates the SRAM
+# leads read about 0.1 ns short of their routed values, and hold repaired here
+# padded SRAM inputs that meet hold once routed.
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -227,7 +281,7 @@ set register_mean [mean_arrival $register_pins]
 puts [format "core_clk registers: %d, mean arrival %.3f ns" [llength $register_pins] $register_mean]
 set faults 0
 foreach entry $leads {
-  lassign $entry inst buffer branch
+  lassign $entry inst cells
   set pin [[[lindex [dict get $srams $inst] 0] getMTerm] getName]
   set lead [expr {$register_mean - [pin_arrival $inst $pin]}]
   puts [format "SRAM clock lead %-50s %.3f ns" [$inst getName] $lead]

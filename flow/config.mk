@@ -95,22 +95,44 @@ export SCAN_ENABLE_TOP_CELL          = sg13g2_buf_16
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-# Leaves stop at the kit's fanout limit of 8, clock pins included.
+# The tree is built from the plan in the layout notes, section 6. A buffer of
+# 16 drives the root, repeaters stand at most 1,000 um apart, and buffers of 8
+# or 16 drive the inner levels. Buffers of 4 drive the leaves, each with at
+# most 8 clock pins (the kit's fanout limit) within 300 um, at a slew of
+# 0.15 ns at the slow corner. Clock nets are routed on Metal4 and Metal5.
+export PRE_CTS_TCL                   = $(FLOW_DIR)/clock_plan.tcl
+export CLOCK_GATE_SPLIT              = 16
+export CTS_ROOT_BUFFER               = sg13g2_buf_16
+export CTS_TREE_BUFFER               = sg13g2_buf_8 sg13g2_buf_16
+export CTS_LEAF_BUFFER               = sg13g2_buf_4
 export CTS_CLUSTER_SIZE              = 8
-export PRE_CTS_TCL                   = $(FLOW_DIR)/scan_timing.tcl
+export CTS_CLUSTER_DIAMETER          = 300
+export CTS_BUF_DISTANCE              = 1000
+export CTS_LEAF_SLEW                 = 0.15
+export CTS_NDR                       = half
+export CLOCK_MIN_LAYER               = Metal4
+export CLOCK_MAX_LAYER               = Metal5
 export SKIP_CTS_REPAIR_TIMING        = 1
 export POST_CTS_TCL                  = $(FLOW_DIR)/clock_tree.tcl
 export CONSTRAINTS_SDC               = $(SDC_FILE)
 
 # The SRAM clock pins are moved to an early branch after the tree is built,
-# taken from a tree net within reach of the pins (um).
+# taken from a tree net within reach of the pins (um), with repeaters as on
+# the trunk. The aim is read on placement estimates, and the routed leads
+# come out 0.1 to 0.25 ns larger, the more so the longer the branch (layout
+# notes, section 6.5).
 export SRAM_CLOCK_LEAD_MIN           = 0.5
 export SRAM_CLOCK_LEAD_MAX           = 1.0
-export SRAM_CLOCK_REACH              = 1200
+export SRAM_CLOCK_LEAD_AIM           = 0.7
+export SRAM_CLOCK_REACH              = 2000
+export SRAM_CLOCK_SPACING            = 1200
+export SRAM_CLOCK_BUFFER             = sg13g2_buf_16 sg13g2_buf_8
 
-# Hold into the SRAM inputs needs more margin than the registers.
+# Hold margin of the repairs at every endpoint (layout notes, section 6.7),
+# carried as hold uncertainty by flow/hold_margin.tcl
 export SETUP_SLACK_MARGIN            = 0.0
-export HOLD_SLACK_MARGIN             = 0.1
+export HOLD_MARGIN                   = 0.05
+export HOLD_SLACK_MARGIN             = -0.001
 
 # ------------------------------------------------------------------------------
 # Routing

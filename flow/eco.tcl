@@ -16,6 +16,8 @@ if {$mode eq "func"} {
   source [file dirname [info script]]/scan_timing.tcl
 }
 set_propagated_clock [all_clocks]
+source [file dirname [info script]]/hold_margin.tcl
+set_hold_margin [file dirname [info script]]/../constraints/$mode.sdc
 set block [ord::get_db_block]
 
 set spef_scale [file normalize [file dirname [info script]]/../scripts/spef_scale.py]

@@ -7,7 +7,7 @@ ROUTE_FIGURES   := $(LAYOUT_DIR)/route_figures.rpt
 FIGURES_DB_FILE := $(LAYOUT_DIR)/route_figures_db.txt
 FIGURES_CLOCKS   = core_clk bus_clk spi_sck
 FIGURES_LOGS     = $(addprefix $(LAYOUT_DIR)/logs/,4_1_cts.log 5_1_grt.log 5_2_route.log \
-                     5_4_eco_func.log 5_4_eco_mbist.log)
+                     5_4_eco_func.log 5_4_eco_mbist.log 5_4_eco_shift.log)
 FIGURES_LIBS     = $(LIBS_slow_1p08V_125C)
 FIGURES_RULES    = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
@@ -26,7 +26,7 @@ SECTIONS_figures = Libraries and corners|ECO
 FIGURES_ARGS = --database $(FIGURES_DB_FILE) --messages $(ROUTER_MESSAGES) \
                $(addprefix --clock ,$(FIGURES_CLOCKS)) $(addprefix --corner ,$(FIGURES_CORNERS))
 
-.PHONY: route-figures route-figures-broken
+.PHONY: route-figures route-figures-broken clock-picture
 
 route-figures: $(ROUTE_FIGURES) route-figures-broken
 	@cat $(ROUTE_FIGURES)
@@ -61,3 +61,39 @@ route-figures-broken: $(ROUTE_FIGURES)
 	  grep -q "ERROR $$figure:" $(FIGURES_BROKEN)/run.log \
 	    || { echo "The broken case did not fail on $$figure"; exit 1; }; done
 	@test ! -e $(FIGURES_BROKEN)/route_figures.rpt || { echo "The broken case wrote a report"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Clock tree and hold buffer targets
+# ------------------------------------------------------------------------------
+.PHONY: check-clock-targets check-clock-targets-broken
+
+check-clock-targets: $(ROUTE_FIGURES) check-clock-targets-broken
+	$(PYTHON) $(PROJECT_DIR)/scripts/check_clock_targets.py --report $(ROUTE_FIGURES)
+
+# The broken case misses every target and must fail on each.
+check-clock-targets-broken:
+	@mkdir -p $(LAYOUT_DIR)
+	@if $(PYTHON) $(PROJECT_DIR)/scripts/check_clock_targets.py \
+	     --report $(PROJECT_DIR)/tests/cases/clock_targets/broken_route_figures.rpt \
+	     > $(LAYOUT_DIR)/clock_targets_broken.log 2>&1; then \
+	  cat $(LAYOUT_DIR)/clock_targets_broken.log; echo "The broken case passed the clock target check"; exit 1; fi
+	@cat $(LAYOUT_DIR)/clock_targets_broken.log
+	@for target in "core_clk buffers" "core_clk skew" "core_clk insertion" "SRAM clock lead" \
+	    "bus_clk levels" "spi_sck levels" "hold buffers"; do \
+	  grep -q "^FAIL $$target" $(LAYOUT_DIR)/clock_targets_broken.log \
+	    || { echo "The broken case did not fail on $$target"; exit 1; }; done
+
+# ------------------------------------------------------------------------------
+# Picture of the clock trees
+# ------------------------------------------------------------------------------
+# Buffers and clock nets are coloured by their level in each tree, with the
+# macros and the keep-out outlined.
+clock-picture: $(PROJECT_DIR)/doc/clock_trees.png
+
+$(PROJECT_DIR)/doc/clock_trees.png: $(LAYOUT_DIR)/final.def $(PROJECT_DIR)/flow/clock_picture.tcl \
+                                   $(PROJECT_DIR)/scripts/clock_picture.py $(PROJECT_DIR)/scripts/png_palette.py
+	cd $(LAYOUT_DIR) && QT_QPA_PLATFORM=offscreen CLOCK_PICTURE_DATA=$(LAYOUT_DIR)/clock_picture.txt \
+	  openroad -no_init -exit $(PROJECT_DIR)/flow/clock_picture.tcl > $(LAYOUT_DIR)/clock_picture.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/clock_picture.log; exit 1; }
+	$(PYTHON) $(PROJECT_DIR)/scripts/clock_picture.py --data $(LAYOUT_DIR)/clock_picture.txt --out $@ --width 900
+	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is 300 kB or more"; exit 1; }

@@ -39,15 +39,15 @@ EXPORT_INPUTS    = $(LAYOUT_DIR)/place.odb \
                    $(addprefix $(PROJECT_DIR)/flow/,export.tcl floorplan_report.tcl)
 LEGALIZE_INPUTS  = $(LAYOUT_DIR)/place.odb $(PROJECT_DIR)/flow/scan_enable.tcl
 CTS_INPUTS       = $(LAYOUT_DIR)/legalized.odb $(LAYOUT_DIR)/legalized.sdc $(FLOW_SDC) \
-                   $(addprefix $(PROJECT_DIR)/flow/,scan_timing.tcl clock_tree.tcl stage_timing.tcl)
+                   $(addprefix $(PROJECT_DIR)/flow/,scan_timing.tcl clock_plan.tcl clock_tree.tcl hold_margin.tcl stage_timing.tcl)
 GRT_INPUTS       = $(LAYOUT_DIR)/clock_tree.odb $(LAYOUT_DIR)/clock_tree.sdc \
                    $(addprefix $(PROJECT_DIR)/flow/,scan_timing.tcl global_route.tcl \
                      global_route_timing.tcl stage_timing.tcl)
 DRT_INPUTS       = $(LAYOUT_DIR)/global_route.odb $(LAYOUT_DIR)/global_route.sdc
 ECO_INPUTS       = $(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed.sdc \
-                   $(addprefix $(PROJECT_DIR)/flow/,eco.tcl scan_timing.tcl stage_timing.tcl) \
+                   $(addprefix $(PROJECT_DIR)/flow/,eco.tcl scan_timing.tcl hold_margin.tcl stage_timing.tcl) \
                    $(PROJECT_DIR)/scripts/spef_scale.py \
-                   $(addprefix $(PROJECT_DIR)/constraints/,func.sdc mbist.sdc)
+                   $(addprefix $(PROJECT_DIR)/constraints/,func.sdc mbist.sdc shift.sdc)
 FINISH_INPUTS    = $(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/eco.sdc $(PROJECT_DIR)/flow/ports.tcl
 GDS_INPUTS       = $(LAYOUT_DIR)/final.def \
                    $(addprefix $(PROJECT_DIR)/flow/,fill.py flatten_extras.py)
@@ -221,9 +221,10 @@ $(LAYOUT_DIR)/routed.odb: $(LAYOUT_DIR)/detailed_route.inputs
 eco: $(LAYOUT_DIR)/eco.odb
 
 # The flow times the functional mode alone. The self-test mode clocks hit-list
-# port B from core_clk through the bus multiplexer, so its hold is repaired in
-# a round of its own.
-ECO_MODES = func mbist
+# port B from core_clk through the bus multiplexer, and shift mode clocks the
+# bus and SPI domains from core_clk through both multiplexers, so the hold of
+# each is repaired in a round of its own.
+ECO_MODES = func mbist shift
 
 $(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco.inputs
 	rm -f $(ORFS_RESULTS)/eco* $(ORFS_RESULTS)/5_route.*
@@ -291,7 +292,7 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.inputs
 # ------------------------------------------------------------------------------
 # Routed layout: GDS and picture
 # ------------------------------------------------------------------------------
-route: $(LAYOUT_DIR)/final.gds $(PROJECT_DIR)/doc/routed.png
+route: $(LAYOUT_DIR)/final.gds $(PROJECT_DIR)/doc/routed.png $(PROJECT_DIR)/doc/clock_trees.png
 
 $(PROJECT_DIR)/doc/routed.png: $(LAYOUT_DIR)/final.def $(PROJECT_DIR)/flow/routed_picture.tcl \
                               $(PROJECT_DIR)/scripts/png_palette.py

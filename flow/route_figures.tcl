@@ -27,7 +27,7 @@ set kinds {
   clock          {^(clkbuf_|clkinv_|sram_clock_)}          {^sg13g2_(buf|inv)_}
   hold           {^hold[0-9]}                              {^sg13g2_(buf|dlygate)}
   setup          {^(rebuffer|remap)[0-9]}                  {^sg13g2_}
-  design         {^(fanout|load_slew|max_cap|wire)[0-9]}   {^sg13g2_(buf|inv)_}
+  design         {^(fanout|load_slew|max_cap|wire)[0-9]}   {^sg13g2_(buf|inv|dlygate)}
   scan           {^scan_(lockup|en_buf|out_mux|tail)}      {^sg13g2_}
   antenna        {^ANTENNA_}                               {^sg13g2_antennanp$}
   filler         {^FILLER_}                                {^sg13g2_fill_}

@@ -33,6 +33,8 @@ TIMING_STAGES = [
     ("ECO func", "5_4_eco_func.log", "func", "after"),
     ("ECO mbist, before", "5_4_eco_mbist.log", "mbist", "before"),
     ("ECO mbist, after", "5_4_eco_mbist.log", "mbist", "after"),
+    ("ECO shift, before", "5_4_eco_shift.log", "shift", "before"),
+    ("ECO shift, after", "5_4_eco_shift.log", "shift", "after"),
 ]
 
 ROUTE_STAGES = [
@@ -40,6 +42,7 @@ ROUTE_STAGES = [
     ("detailed routing", "5_2_route.log"),
     ("ECO func", "5_4_eco_func.log"),
     ("ECO mbist", "5_4_eco_mbist.log"),
+    ("ECO shift", "5_4_eco_shift.log"),
 ]
 
 TIMING_LINE = re.compile(

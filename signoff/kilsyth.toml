@@ -263,3 +263,20 @@ reason = "lockup latches where a scan chain passes from one clock domain to anot
 # grid's current density are judged at its workload power.
 [power]
 corner = "fast_1p32V_m40C"
+
+# ----------------------------------------------------------------------------
+# Goals of the clock tree release
+# ----------------------------------------------------------------------------
+
+# Against release 1.1 on the same RTL, floorplan and spare cells: cell area
+# 884,418 um2, workload power 116.4 mW and clock network power 21.9 mW at the
+# fast corner. The clock network goal is 20% below release 1.1's.
+[[goal]]
+figure = "cell_area_um2"
+max = 860000
+[[goal]]
+figure = "power_mw"
+max = 112
+[[goal]]
+figure = "clock_power_mw"
+max = 17.5
