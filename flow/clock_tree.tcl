@@ -251,6 +251,15 @@ foreach inst [lmap entry [lsort -integer -decreasing -index 0 $order] {lindex $e
 detailed_placement
 estimate_parasitics -placement
 
+# ------------------------------------------------------------------------------
+# Clock net spacing
+# ------------------------------------------------------------------------------
+# Every clock net, leaves and SRAM branches included, is routed at the
+# spacing of CLOCK_NET_SPACING, which lowers its coupling capacitance and with
+# it the clock's switching power and the spread of its delays.
+create_ndr -name clock_spacing -spacing $::env(CLOCK_NET_SPACING)
+assign_ndr -ndr clock_spacing -all_clocks
+
 # The tree is held as built, because timing repair would otherwise move its
 # latency and with it the lead of the SRAM branch.
 lassign [core_clock_sinks $root_net] register_pins sram_pins tree_buffers

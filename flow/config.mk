@@ -97,19 +97,21 @@ export SCAN_ENABLE_TOP_CELL          = sg13g2_buf_16
 # ------------------------------------------------------------------------------
 # The tree is built from the plan in the layout notes, section 6. A buffer of
 # 16 drives the root, repeaters stand at most 1,000 um apart, and buffers of 8
-# or 16 drive the inner levels. Buffers of 4 drive the leaves, each with at
-# most 8 clock pins (the kit's fanout limit) within 300 um, at a slew of
-# 0.15 ns at the slow corner. Clock nets are routed on Metal4 and Metal5.
+# or 16 drive the inner levels. Buffers of 2 or 4, sized by their load, drive
+# the leaves, each with at most 8 clock pins (the kit's fanout limit) within
+# 300 um, at a slew of 0.2 ns at the slow corner. Clock nets are routed on
+# Metal4 and Metal5 at double spacing.
 export PRE_CTS_TCL                   = $(FLOW_DIR)/clock_plan.tcl
 export CLOCK_GATE_SPLIT              = 16
 export CTS_ROOT_BUFFER               = sg13g2_buf_16
 export CTS_TREE_BUFFER               = sg13g2_buf_8 sg13g2_buf_16
-export CTS_LEAF_BUFFER               = sg13g2_buf_4
+export CTS_LEAF_BUFFER               = sg13g2_buf_2 sg13g2_buf_4
 export CTS_CLUSTER_SIZE              = 8
 export CTS_CLUSTER_DIAMETER          = 300
 export CTS_BUF_DISTANCE              = 1000
-export CTS_LEAF_SLEW                 = 0.15
-export CTS_NDR                       = half
+export CTS_LEAF_SLEW                 = 0.2
+export CTS_NDR                       = none
+export CLOCK_NET_SPACING             = *2
 export CLOCK_MIN_LAYER               = Metal4
 export CLOCK_MAX_LAYER               = Metal5
 export SKIP_CTS_REPAIR_TIMING        = 1

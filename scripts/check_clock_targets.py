@@ -16,7 +16,7 @@ SRAM_LEAD_NS = (0.5, 1.0)
 HOLD_BUFFERS = 1800
 # Levels that the balance against core_clk needs in shift mode (layout
 # notes, section 6.6)
-TREE_LEVELS = {"bus_clk": 6, "spi_sck": 5}
+TREE_LEVELS = {"bus_clk": 6, "spi_sck": 6}
 
 
 def read_report(path):
