@@ -9,7 +9,11 @@ The plan was reviewed before design work began by reviewers who had no part in
 it and who worked from the requirements and the plan alone. A second reading of
 the plan against the requirements followed, and its cases are listed as S1 to
 S5. Cases found after the RTL freeze, by the whole sign-off runs, the mutant
-check and the benches, are listed as F1 onward. Each row below gives the failing case, its severity, the fix now in
+check and the benches, are listed as F1 onward. The clock tree plan of the
+layout notes, section 6, was reviewed before its script was written by a
+reviewer who had no part in it, working from the requirements, the
+specification's clocking and floorplan sections and the plan, and its cases
+are listed as T1 to T8. Each row below gives the failing case, its severity, the fix now in
 the specification (or the reason for none) and the test or run that covers it.
 
 .. list-table::
@@ -264,3 +268,76 @@ the specification (or the reason for none) and the test or run that covers it.
        listed as a survivor.
      - ``make proof`` (in ``make ci``), seen failing on a lane that writes
        back every reclaimed row
+   * - T1
+     - Clock tree plan: in shift and self-test modes the bus and SPI
+       registers are clocked from core_clk through the multiplexers, and the
+       plan left open where the multiplexers hang on the core_clk tree. Hung
+       on the pad net, a bus-to-core synchronizer path (command FIFO write
+       pointer to its first core flop) loses about 0.35 ns of hold. Hung at
+       leaf level, a core-to-bus path loses about 1.2 ns.
+     - serious
+     - Layout notes, section 6.7: the tree builder builds the trees behind
+       the multiplexers as branches of the core_clk tree and balances them
+       against it, and the ECO now repairs hold in shift mode as well as in
+       the functional and self-test modes.
+     - sign-off slack in shift and mbist (signoff-5), route figures of the
+       ECO shift round
+   * - T2
+     - Clock tree plan: SRAM input hold binds at the slow corner, which the
+       plan did not check. A data input with ordinary slews has a hold slack
+       of about the lead less 0.74 ns, so a lead of 0.65 ns fails by 0.09 ns
+       and about 1,100 bank inputs would need hold buffers.
+     - serious
+     - Layout notes, section 6.6 derives the slow-corner slack and sets the
+       lead aim so that the routed leads lie inside the window (0.62 to
+       0.95 ns in signoff-5). Hold is
+       repaired at global routing and in the ECO, where the leads read near
+       their routed values.
+     - clock target check (lead and hold buffers), sign-off slack
+       (signoff-5)
+   * - T3
+     - Clock tree plan: the extra SRAM hold margin was set as hold
+       uncertainty on the SRAM clock pins. A pin uncertainty replaces the
+       clock's own 0.05 ns rather than adding to it, so the SRAM inputs were
+       repaired to 0.07 ns in place of the intended 0.12 ns.
+     - minor
+     - One margin of 0.05 ns for every endpoint, carried as extra clock
+       uncertainty in the flow (layout notes, section 6.8).
+     - run record "Clock tree of release 1.2"
+   * - T4
+     - Clock tree plan: the leaf count used 7,383 sinks while its region
+       table summed to 6,961 core_clk registers.
+     - minor
+     - Both figures stand, and the plan now says why: the tree builder
+       traces core_clk through the multiplexers and sees the bus and SPI
+       registers under it (section 6.1).
+     - tree stage log (CTS sink count)
+   * - T5
+     - Clock tree plan: the insertion budget counted two inner levels where
+       its own fanout chain has three, which leaves about 0 to 0.1 ns to
+       the 1.6 ns limit.
+     - minor
+     - The budget counts three to four inner levels and the path from the
+       pad to the root (section 6.5).
+     - clock target check (insertion)
+   * - T6
+     - Clock tree plan: the root cannot stand at the pad, which sits over the
+       hit list with 10 um to the core edge and no rows there.
+     - minor
+     - The root stands on the nearest rows, about 190 um from the pad, and
+       the budget counts that wire (section 6.5).
+     - route figures (pad and register arrivals)
+   * - T7
+     - Clock tree plan: no stock flow script reads the root, inner and leaf
+       cells, the leaf slew, the rule or the clock layers.
+     - serious
+     - No change: ``flow/clock_plan.tcl`` reads them and passes them to the
+       tree builder, and sets the clock layers, before the tree. The review
+       had the settings but not that script.
+     - tree stage log (the tree builder's command line)
+   * - T8
+     - Clock tree plan: the comments of the tree settings named 400 um and
+       80 um where the values were 1,000 um and 300 um.
+     - minor
+     - Comments corrected.
+     - none needed

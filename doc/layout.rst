@@ -320,19 +320,22 @@ layout           ``export.tcl``,                         ``placed.def``,
 legalization     ORFS design repair,                     ``legalized.odb``
                  ``scan_enable.tcl``, detailed
                  placement
-clock tree       ``scan_timing.tcl``,                    ``clock_tree.odb``
-                 ``clock_tree.tcl``
+clock tree       ``clock_plan.tcl``, ORFS tree,          ``clock_tree.odb``
+                 ``clock_tree.tcl``,
+                 ``hold_margin.tcl``
 global routing   ``global_route.tcl``                    ``global_route.odb``
 detailed         ORFS detailed routing, antenna          ``routed.odb``
 routing          repair and filler cells
-ECO              ``eco.tcl``, once for each mode         ``eco.odb``
-                 of section 7.3
+ECO              ``eco.tcl`` and ``hold_margin.tcl``,    ``eco.odb``
+                 once for each mode of section 7.3
 finish           ``ports.tcl``, ORFS final report        ``final.odb``,
                                                          ``final.def``,
                                                          ``final.v``
 GDS              the kit's seal ring script,             ``final.gds``
                  ``fill.py``, ``flatten_extras.py``
-picture          ``routed_picture.tcl``                  ``doc/routed.png``
+pictures         ``routed_picture.tcl``,                 ``doc/routed.png``,
+                 ``clock_picture.tcl``,                  ``doc/clock_trees.png``
+                 ``clock_picture.py``
 ===============  ======================================  ==========================
 
 A stage is redone when the SHA-256 digest of its inputs changes, and never for
@@ -344,6 +347,8 @@ in ``flow/flow.mk``), so a routing setting does not redo the clock tree.
 ``final.def`` and ``final.gds`` are the files of the sign-off configuration.
 ``doc/layout.png`` and ``doc/routed.png`` are drawn from ``placed.def`` and
 ``final.def`` and rewritten as indexed PNGs to keep them under 300 kB.
+``doc/clock_trees.png`` is drawn from ``final.def`` in the same way, with
+the clock buffers and nets coloured by their level in each tree.
 
 3.2 Make targets
 ----------------
@@ -474,61 +479,347 @@ constraint checks. The clock tree and routing follow in sections 6 to 8.
 6. Clock tree
 =============
 
-6.1 Tree
---------
+The clock trees are built from the plan in this section by
+``flow/clock_plan.tcl`` before the tree and ``flow/clock_tree.tcl`` after it.
+The plan starts from the sinks of each clock, sets the cells, cluster limits,
+repeater spacing and routing layers of the tree from them, and derives the
+insertion delay and skew that these give. Section 6.9 sets the planned
+figures against the measured ones, and section 6.10 gives the cause of the
+growth of the tree between releases 1.0 and 1.1.
 
-The tree builder makes one tree from the core side of the core_clk pad to
-every register, clock gate and SRAM clock pin, and one behind each of the bus
-and SPI multiplexers (``u_core.u_clk_rst.u_bus_mux`` and ``u_spi_mux``). No
-leaf drives more than 8 clock pins, the fanout limit of the kit. The port and
-pad nets themselves get no tree.
+6.1 Sinks
+---------
 
-After the tree, ``flow/clock_tree.tcl`` reads the functional constraints again
-with ``::clock_tree_built`` set, so that port budgets follow the tree, and
-drops the setup check at the scan inputs as in placement. It then moves the
-SRAM clock pins to an early branch (section 6.2), holds every buffer and net
-of the core_clk tree with ``set_dont_touch``, and repairs setup and hold at the
-slow and fast corners at once. The tree is held so that timing repair keeps
-its latency, and with it the lead of the SRAM branch.
+``flow/clock_plan.tcl`` walks each clock from the core side of its pad
+through buffers and clock gates, and crosses a test multiplexer only on the
+input that the functional mode selects. A sink in a lane channel is counted
+under its channel, which the script finds from the positions of the banks.
+The other sinks are counted by unit. The counts below are those of the
+current netlist, as the tree stage prints them.
 
-6.2 Early SRAM branch
+=========  ==========================================  =====================
+Clock      Region                                      Sinks
+=========  ==========================================  =====================
+core_clk   lane channels 0 to 3                        401, 662, 548, 470
+core_clk   engine, allocator, stream table and hit     4,234
+           list, in the logic region
+core_clk   self-test controller and collars            502
+core_clk   SPI registers, servo sampler and resets     82
+core_clk   command FIFO read side                      61
+core_clk   lockup latch                                1
+core_clk   SRAM clock pins (10 macros)                 20
+bus_clk    command and result ports                    316
+bus_clk    hit list read side, resets, lockup latch    49
+bus_clk    hit-list port B clock pins                  2
+spi_sck    SPI port                                    57
+=========  ==========================================  =====================
+
+The 6,961 core_clk registers spread over the whole core. About 61% stand in
+the logic region west of the bank column, 30% in the four lane channels and
+the rest along the north edge of the logic region. The core_clk pad stands on
+the north edge at x = 1,288 um, above the east end of the logic region, so
+the farthest sinks (the south-west of the logic region and the east ends of
+channels 0 and 1) lie about 2,200 to 2,400 um of Manhattan distance from it.
+
+The tree builder traces core_clk through the test input of both clock
+multiplexers, so it builds the bus and SPI trees as branches of the core_clk
+tree and balances them against it (section 6.7). It therefore sees 7,383
+registers and latches, and the 22 SRAM clock pins, under core_clk. The
+bus_clk and spi_sck pads each drive only a short branch to their
+multiplexer's functional input.
+
+6.2 Structure
+-------------
+
+The tree is built by the tree builder with each level set: its root cell,
+the cells of its inner levels, the leaf cell, the cluster size and diameter,
+the repeater spacing and the leaf slew. The tree builder places the cells,
+balances the branches, and finds the sinks behind the clock gates and the
+test multiplexers by itself. The settings below are those of the
+``Clock tree`` section of ``flow/config.mk``.
+
+=======================  =====================  ======================================
+Level                    Cell                   Limit
+=======================  =====================  ======================================
+root                     ``sg13g2_buf_16``      one, on the nearest rows to the pad
+repeaters                ``sg13g2_buf_16``      at most 1,000 um apart
+inner levels             ``sg13g2_buf_8`` or    fanout 8
+                         ``sg13g2_buf_16``
+leaves                   ``sg13g2_buf_2`` or    8 clock pins within 300 um,
+                         ``sg13g2_buf_4``       slew 0.2 ns at the slow corner
+SRAM branch              ``sg13g2_buf_16`` or   one to two for each SRAM
+                         ``sg13g2_buf_8``       (section 6.6)
+=======================  =====================  ======================================
+
+The fanout limit of 8 in the kit's Liberty binds clock pins too, so a leaf
+drives at most 8 sinks. The 7,383 register and latch sinks need at least 923
+leaves. Clusters are not all full where sinks thin out (channel ends, the
+north edge), so about 950 leaves are planned. The tree builder joins the
+leaves in pairs and fours up to the root, which gives about 130, 20 and 5
+inner buffers on the way up. With the root, the repeaters and about 15 SRAM
+branch buffers, the core_clk tree is planned at about 1,130 buffers, and the
+bus and SPI trees at about 70 and 15. A path from the root to a register
+passes 8 to 9 buffers.
+
+A leaf is a buffer of 2 or of 4, sized by the tree builder for its load.
+The leaf level draws most of the clock network's power, because it switches
+every cycle and its cells are the most numerous, and a buffer of 2 takes
+about half the internal energy of a buffer of 4 (0.013 against 0.025 pJ a
+transition at the fast corner). A buffer of 2 has an output resistance of
+about 2.2 kOhm at the slow corner, so with 8 clock pins of 2.75 fF and the
+wire of a cluster (about 150 um, 25 fF) it reaches a slew of about 0.2 ns.
+That is the leaf slew of the plan. Sign-off allows 0.15 ns at the typical
+corner, where slews are about two thirds of the slow corner's, so the
+leaves reach about 0.13 ns there at most. An inner level drives up to 8 leaf
+inputs of 2.8 to 4 fF and several hundred um of wire, which a buffer of 8
+(0.54 kOhm) drives in about 0.17 ns. The cluster diameter of 300 um bounds
+the leaves at the edges of the regions. Inside the regions the fanout limit
+and the slew bind first, at clusters of about 40 um.
+
+The leaf slew is set as ``set_max_transition -clock_path`` on the clocks in
+the flow only. Without it the tree builder aims at about 0.084 ns, which
+needs buffers of 4 or 8 on most leaves, or 4 to 5 sinks on each leaf when
+its sizing switches to small leaves (section 6.10).
+
+6.3 Clock gates
+---------------
+
+Each lane's clock gate serves 270 registers, which placement spreads over the
+logic region and up to three lane channels. A gated branch that crosses a
+bank row must go round it, since Metal4 is blocked over the banks, and the
+tree's estimates do not see the detour. In trial runs such branches came out
+0.1 to 0.2 ns late once routed, and set the skew of the whole tree.
+``flow/clock_plan.tcl`` therefore gives each gate a copy for every region
+other than its own that holds more than 16 of its registers. The copy has
+the same clock and enable inputs, stands among its registers, and drives
+them, so that every gated branch stays inside one region. Its test enable is
+taken from the nearest net of the held scan_en tree with room for one more
+load. On the current netlist six copies are made.
+
+6.4 Trunk and routing layers
+----------------------------
+
+Clock nets are routed on Metal4 (vertical) and Metal5 (horizontal) only.
+Their resistance in the flow's estimates is 0.63 and 0.68 Ohm/um, against
+2.5 Ohm/um on Metal2 and 1.5 Ohm/um on Metal3. In release 1.1 the clock nets
+were routed on Metal2 to Metal5. That tree was balanced on placement
+estimates to 0.27 ns, but its routed branches to the south channels came out
+up to 0.5 ns late with extracted wires, and the skew at sign-off's corner
+and extraction rose to 0.73 ns. The layers are set before the tree, so the
+tree builder prices the clock nets on the layers they are routed on, and
+again before global routing.
+
+A repeater of 16 at the slow corner has an intrinsic delay of 0.127 ns, an
+output resistance of about 0.27 kOhm and an input capacitance of 16 fF. On
+Metal4 and Metal5 (about 0.65 Ohm/um and 0.13 fF/um on average) a segment of
+length L takes
+
+    t(L) = 0.127 + 0.27 kOhm x (0.13 fF/um x L + 16 fF) + 0.38 x r x c x L^2
+
+which is 0.150 ns for 400 um (0.38 ns/mm), 0.180 ns for 800 um (0.23 ns/mm)
+and 0.20 ns for 1,000 um (0.20 ns/mm). The intrinsic delay dominates, so a
+longer segment is faster per mm until the slew binds. At 1,000 um the slew
+at the far end is about 0.11 ns, and at about 1,250 um it reaches 0.15 ns,
+beyond which the next repeater's own delay grows with it. The repeaters
+therefore stand at most 1,000 um apart. The farthest
+sinks then sit two repeaters below the root.
+
+Every clock net, leaves and SRAM branches included, is routed at double
+spacing (``CLOCK_NET_SPACING``, a non-default rule assigned after the tree).
+The wider gaps lower the coupling capacitance of the clock, which switches
+every cycle, and keep the routed delays of the long nets close to the
+estimates. In the trials the rule took 0.3 mW off the clock network and 0.02
+ns off the insertion delay (run record "Clock tree of release 1.2"). A trunk
+net of 1,000 um driven by a buffer of 16 carries about 30 uA on average at
+the fast corner, against 400 uA for minimum-width Metal4 or Metal5 in the
+kit's DC limits.
+
+6.5 Insertion delay and skew
+----------------------------
+
+The planned insertion delay at the slow corner, from the pad's output to the
+farthest register, is the sum below.
+
+=============================================  ==========
+Part                                           Delay (ns)
+=============================================  ==========
+pad to root, about 190 um of Metal4            0.01
+root buffer                                    0.16
+two repeaters                                  0.40
+three to four inner levels                     0.55
+leaf with its cluster                          0.25
+wire below the repeaters not counted above     0.1
+=============================================  ==========
+
+The sum is about 1.5 ns. The tree builder balances every register to the
+latest one, so the mean insertion delay is planned at about 1.5 ns, against
+1.6 ns as the limit of this release. The skew budget is 0.35 ns at the slow
+corner with extracted wires. The tree is balanced to about 0.23 ns on
+placement estimates, and routing on the upper layers, with the gated branches
+kept inside their regions, adds up to about 0.05 ns.
+
+Each nanosecond of tree below the common point of two registers costs about
+50 ps of their slack under 5% OCV. With the insertion delay near 1.5 ns and
+the common point of most paths at the inner levels, OCV costs a typical path
+0.05 to 0.07 ns of setup and hold.
+
+6.6 Early SRAM branch
 ---------------------
 
 The SRAM read path and input hold of the design specification, section 5.5,
-want the SRAM clock pins 0.5 to 1.0 ns ahead of the registers. The branch aims
-at the middle of that range, 0.75 ns, against the mean arrival of the core_clk
-registers at the slow corner. Each SRAM gets its own ``sg13g2_buf_4`` beside
-its clock pins, which drives its functional and self-test clock pins on one
-net. The input of that buffer is tried on the six tree nets within 1,200 um
-whose arrival promises the lead best, with the register mean measured anew at
-each try, and the best is kept. The SRAMs farthest from the clock pad choose
-first, because fewer early nets lie within their reach. The pad net itself is
-never used, since a long wire there slows the whole tree. Hit-list port B
-stays on the bus tree.
+want the SRAM clock pins 0.5 to 1.0 ns ahead of the registers. Each SRAM gets
+a branch of its own, which drives its functional and self-test clock pins on
+one net. The first buffer of the branch stands beside the driver of the tree
+net that feeds it, and repeaters follow at most 1,200 um apart on the way to
+the SRAM. The tree net thus sees one more input pin, and the registers below
+it keep their latency. In release 1.1 the branch buffer stood at the SRAM,
+and its input wire of up to 1,200 um loaded nets high in the tree.
 
-The settings of the branch are listed below.
+Each branch is tried on the twelve tree nets with room for one more load
+whose arrival promises the lead best, and on the pad's own net, each with a
+first buffer of 16 and of 8, and the choice whose lead comes nearest the aim
+is kept. The SRAMs farthest from the pad choose first. The aim is 0.7 ns on
+placement estimates at the slow corner. Routed and extracted, the leads come
+out 0.1 to 0.25 ns larger, the more so the longer the branch, so the aim
+keeps the routed leads inside the window.
 
-========================  ==========  =========================================
-Variable                  Value       Use
-========================  ==========  =========================================
-``SRAM_CLOCK_LEAD_MIN``   0.5 ns      least lead, reported when missed
-``SRAM_CLOCK_LEAD_MAX``   1.0 ns      largest lead, reported when missed
-``SRAM_CLOCK_REACH``      1,200 um    longest way from a tree net's driver to
-                                      the SRAM clock pins
-``HOLD_SLACK_MARGIN``     0.1 ns      hold margin of every repair
-========================  ==========  =========================================
+At the slow corner an SRAM data input with ordinary slews (0.12 ns on the
+clock, 0.09 ns on the data) needs 1.01 ns of hold, and its register's
+clock-to-output and wire give about 0.41 ns. With the hold uncertainty and
+OCV, its hold slack is about the lead less 0.74 ns. A lead of 0.8 ns or more
+therefore meets hold at the slow corner with no buffer, and leads of 0.7 to
+0.8 ns need a little. At the fast corner the tree is about half as fast, so
+the lead is about 0.45 ns, and the same input meets hold by about 0.15 ns.
+Hit-list port B is clocked from the bus tree with no lead, and its inputs are
+padded by hold repair.
 
-The reach was found in the run record "SRAM clock branch". At 600 um the two
-southern banks found no net early enough and stayed at 0.44 ns.
+6.7 Shift and self-test modes
+-----------------------------
 
-6.3 Timing repair
------------------
+In shift mode both test multiplexers select core_clk, and the bus and SPI
+domains are clocked from the core_clk pad through them. In the self-test
+mode only the bus multiplexer selects core_clk, so hit-list port B and the
+result port are timed at 7.5 ns against the self-test controller. Because
+the tree builder builds the trees behind the multiplexers as branches of the
+core_clk tree, the bus and SPI registers arrive within the skew budget of
+the core_clk registers in these modes. Capture paths between the domains in
+shift mode, and the port B paths in the self-test mode, are then ordinary
+single-cycle paths. The ECO repairs hold in a round for each of the
+functional, self-test and shift modes.
 
-Hold is repaired with a margin of 0.1 ns at both corners. The SRAM inputs need
-0.85 to 1.05 ns of hold at the slow corner, and the margin covers the
-difference between the flow's parasitics and the extraction of sign-off.
-Setup is repaired with no margin, because global routing and the ECO repair
-it again on better wire estimates.
+The bus tree alone needs three levels below its multiplexer for 365
+registers (46 leaves, 6, 1), at about 0.55 ns. Balanced against the core_clk
+tree, whose mean insertion is about 1.5 ns, it gets one to three more levels
+of delay, so up to 6 levels are planned for the bus and SPI trees, against
+the 4 that an unbalanced tree would need. The clock target check holds both
+to 6. Scan chains change domain
+only through a lockup latch, which holds the data for half a cycle, so hold
+along the chains does not depend on this balance.
+
+6.8 Hold margin
+---------------
+
+Hold is repaired at global routing and in the ECO, both corners, with a
+margin of 0.05 ns at every endpoint. The margin is carried as extra hold
+uncertainty on every clock, which only the flow reads
+(``flow/hold_margin.tcl``), and the repairs run with ``HOLD_SLACK_MARGIN``
+just under zero. With a margin of zero or more the repairs of the router
+also pad endpoints that already meet it narrowly, and in a trial that took
+1,402 hold buffers in the ECO where 418 served with the margin carried as
+uncertainty. Hold is not repaired at the tree stage, because the SRAM leads
+read 0.1 to 0.25 ns short on placement estimates there.
+
+The margin covers the difference between the flow's timing and sign-off's.
+The ECO times extracted wires with the capacitance scaled to sign-off's
+maximum and minimum rules. In release 1.1 its hold at the fast corner in the
+functional mode (0.137 ns) came within 0.006 ns of sign-off's (0.131 ns).
+Release 1.1 used 0.1 ns everywhere, which padded every scan path and
+register input that met hold by less. The SRAM inputs take the same margin.
+A trial that gave them a separate one showed that a hold uncertainty set on
+a pin replaces the clock's own 0.05 ns there rather than adding to it.
+
+In the self-test and shift modes the flow reads the paths between the bus and
+core domains about 0.04 ns more optimistic than sign-off does, because it
+times both corners in one session and the clock behind the multiplexer takes
+part of its latency from the other corner. Those paths keep a thinner margin
+at sign-off than the rest (section 6.9).
+
+6.9 Planned and measured
+------------------------
+
+The planned figures are set against those measured on the layout of the
+signoff-5 build below, with the flow's extraction at the slow corner as
+``make route-figures`` gives them.
+
+==========================================  ===================  ===================
+Figure                                      Planned              Measured
+==========================================  ===================  ===================
+core_clk buffers, SRAM branch included      about 1,130          1,148
+buffers from the root to a register         8 to 9               9 at most
+mean insertion, pad output to registers     about 1.5 ns         1.584 ns
+skew at the registers                       0.35 ns at most      0.292 ns
+SRAM lead                                   0.5 to 1.0 ns        0.621 to 0.950 ns
+bus_clk and spi_sck levels                  up to 6              5 and 6
+bus_clk and spi_sck buffers                 about 70 and 15      66 and 15
+clock gate copies                           --                   6
+hold buffers                                --                   1,231
+==========================================  ===================  ===================
+
+The insertion delay comes out near the top of the plan, because the tree
+builder joins the leaves in pairs up to the root rather than in eights, and
+a path passes 9 buffers where 6 would do with fanouts of 8 at every level.
+
+6.10 Growth of the stock tree
+-----------------------------
+
+With the flow's stock tree settings (cluster size 8 and nothing else), the
+tree builder made 1,332 core_clk buffers on the legalized placement of
+release 1.0 and 2,011 on that of release 1.1, with the same commands and the
+same 7,406 sinks. Its leaves went from mostly buffers of 4 and 8 with 7 or 8
+loads to mostly buffers of 2 and 4 with 4 or 5 loads. The cause is the 60
+spare buffers of 4 that release 1.1 added (``spare_NN_09_buf_4``), which are
+placed FIRM. Trees built on the release 1.1 placement with controlled
+changes gave the counts below.
+
+======================================================  =======  ======  =================
+Change to the release 1.1 placement before the tree     Buffers  Leaves  Leaf loads, mostly
+======================================================  =======  ======  =================
+none                                                    2,011    1,621   4 and 5
+the 1,440 spare and tie cells deleted                   1,352    1,082   7 and 8
+the 720 tie cells deleted                               2,011    1,621   4 and 5
+dont_touch taken off every spare cell                   2,011    1,621   4 and 5
+every spare cell PLACED in place of FIRM                1,373    1,083   7 and 8
+only the 60 spare buffers PLACED, nothing moved         1,358    1,054   7 and 8
+30 of the 60 spare buffers PLACED                       1,337    1,057   7 and 8
+the 60 spare buffers kept FIRM, swapped to buffers of   2,011    1,621   4 and 5
+2
+release 1.0 placement, 61 logic buffers of 4 set FIRM   1,352    1,069   7 and 8
+======================================================  =======  ======  =================
+
+The switch is global, not local: the extra leaves are spread over the whole
+core at about 1.5 times the density, and the share of leaves within 30 um of
+a spare buffer is the same as elsewhere (7.1% against 6.7%). The free row
+space around the sinks is the same in both releases (52.1% and 51.2% of the
+row area within 15 um). No message of the tree builder shows the switch, and
+the rule behind it was not isolated: it is on with 60 FIRM spare buffers,
+off with 30, and off with 61 FIRM buffers that drive logic.
+
+The designed tree sets its leaf cell and leaf slew, and does not depend on
+this switch. Built with the settings of section 6.2 on three placements, it
+gave the figures below, on placement estimates at the slow corner.
+
+==============================================  =======  =========  ==========
+Placement                                       Buffers  Skew (ns)  Insertion
+                                                                    (ns)
+==============================================  =======  =========  ==========
+release 1.1, spare buffers FIRM                 1,145    0.242      1.497
+release 1.1, the 60 spare buffers PLACED        1,127    0.200      1.408
+release 1.0                                     1,179    0.251      1.535
+==============================================  =======  =========  ==========
+
+Against the first placement, the buffer count moves by 1.6% and 3.0% and
+the skew by 0.042 and 0.009 ns, within the 5% and 0.05 ns that this release
+allows. The 60 spare buffers stay FIRM in the flow.
 
 7. Routing and finishing
 ========================
@@ -571,8 +862,9 @@ cells, repairs slew and load with a margin of 15% and then setup and hold,
 legalizes, strips the wires of every net whose pins were added, moved or
 removed, and routes those nets again before the filler cells go back. The
 margin covers sign-off's slow corner, which extracts with the maximum wire
-capacitance, about 11% above the flow's nominal rules. It runs once for each
-mode below, each round on the result of the one before.
+capacitance, about 11% above the flow's nominal rules. Hold is repaired to
+the margin of section 6.8. The ECO runs once for each mode below, each round
+on the result of the one before.
 
 ======  ==========================  ===========================================
 Round   Constraints                 Reason
@@ -582,6 +874,9 @@ func    ``routed.sdc``, as the      setup and hold of normal operation
 mbist   ``constraints/mbist.sdc``   hit-list port B runs on core_clk through
                                     the bus multiplexer and is clocked late
                                     against the collars that feed it
+shift   ``constraints/shift.sdc``   the bus and SPI domains run on core_clk
+                                    through both multiplexers, and capture
+                                    paths between the domains need hold
 ======  ==========================  ===========================================
 
 7.4 Finish and GDS
@@ -605,6 +900,13 @@ GDS holds no cell that the database lacks. The stage takes about 9 minutes,
 7 of them in the fill.
 
 .. image:: routed.png
+   :width: 600
+
+The clock trees of the same layout are drawn below, each buffer and clock
+net coloured by its level (``make clock-picture``), with the macros and the
+keep-out outlined.
+
+.. image:: clock_trees.png
    :width: 600
 
 7.5 Fill
@@ -829,7 +1131,7 @@ lays them again between an incremental global route and a detailed route.
 The metal fill is then drawn again outside the keep-out. A spare flop used as
 a register also needs its clock pin on a leaf net of the tree and its reset
 pin on the reset of its domain, and the fix is timed with the hold margin of
-section 6.3.
+section 6.8.
 
 The fix has its own sign-off configuration with the same limits and a
 ``[frozen]`` table whose start is the release's ``final.def``. It keeps
