@@ -102,9 +102,9 @@ Supply     Pads  Nominal  Range            Feeds
 
 All 16 supply pads must be bonded. The core grid is fed through a core ring
 from one VDD and one VSS pad on every side, and the static drop was computed
-with those eight pads as its only sources. In signoff-4 it was 1.27% on VDD
-and 1.13% on VSS at the fast corner, against 3% for each rail, and the drop
-of the package and board comes on top of it. Sign-off gave 116.4 mW at the
+with those eight pads as its only sources. In signoff-5 it was 1.22% on VDD
+and 1.04% on VSS at the fast corner, against 3% for each rail, and the drop
+of the package and board comes on top of it. Sign-off gave 112.1 mW at the
 fast corner for the testbench's workload run, and no separate figure for
 IOVDD.
 
@@ -142,6 +142,13 @@ Clock           Frequency  Notes
 Sign-off times every clock with a 50% duty cycle and 0.2 ns of setup
 uncertainty, which must cover the jitter of the clock source. The duty cycle
 of ``spi_sck`` matters, because ``spi_miso`` leaves on its falling edge.
+
+The port budgets of section 4 are taken at the pins, so the clock trees
+inside the chip are part of the chip's own timing. In signoff-5 the mean
+clock arrival at the registers of each clock, from its pin at the slow
+corner, was 1.96 ns for ``core_clk``, 1.51 ns for ``bus_clk`` and 1.48 ns
+for ``spi_sck`` (release 1.1: 2.19, 1.72 and 1.54 ns), and the
+hand-off Liberty views carry these trees in their pin timing.
 
 3.2 Reset
 ---------
@@ -238,7 +245,7 @@ interface specification, section 3.3.
 --------
 
 In scan mode every register except the first stages of the synchronizers is
-in one of eight chains, 918 or 919 registers long in the layout of signoff-4,
+in one of eight chains, 918 or 919 registers long in the layout of signoff-5,
 with two lockup latches. Chain i enters at ``cmd_data[i]`` and leaves at
 ``res_data[i]``, and the layout flow writes the lengths and order of the
 chains to ``scan_chains.txt`` in its build folder. The tester conditions are
@@ -530,7 +537,7 @@ every mismatch, decodes each read from the driven ``spi_sck`` and
 generates the pattern and runs the three replays below, and
 ``make pattern-rtl`` replays the pattern on the RTL.
 
-The results on the routed netlist of signoff-4 (commit d47b5ae), and on
+The results on the routed netlist of signoff-5 (commit da2b524), and on
 its RTL, are listed below.
 
 =========================  ==================================  =====================================

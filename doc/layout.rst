@@ -972,37 +972,52 @@ grid step, and each tile array is moved down onto the grid afterwards.
 8. Results at routing
 =====================
 
-The figures below are those of the signoff-4 build, made from a clean
-checkout of commit d47b5ae, as ``make route-figures`` gives them. They are
-the baseline against which later work on the clock tree and the hold
-buffers is judged. Timing in the flow is taken with the functional
-constraints, with placement estimates at the tree, route estimates at global
-routing and extracted wires from detailed routing on.
+The figures below are those of the signoff-5 build, made from a clean
+checkout of commit da2b524, as ``make route-figures`` gives them. Its final
+DEF is the same file as that of trial ct-S2 (run record "Clock tree of
+release 1.2"). Timing in the flow is taken with the functional constraints,
+with placement estimates at the tree, route estimates at global routing and
+extracted wires from detailed routing on, and with the hold margin of
+section 6.8 as extra uncertainty, so a hold figure of zero in the flow
+stands for about +0.05 ns at sign-off.
 
 The final database holds the cells below, told apart by their instance
-names.
+names. The release 1.1 figures (signoff-4 build) are given beside them.
 
-======================================  =========  ==============================
-Kind                                    Cells      Note
-======================================  =========  ==============================
-logic, registers included               33,228
-tie cells of the logic                  1,716
-clock buffers and inverters             2,014      tree and SRAM clock branch
-hold buffers                            3,666      1,511 at the tree, 575 at
-                                                   global routing, 1,405 and 175
-                                                   in the ECO of func and mbist
-setup repair buffers                    6,235
-design rule repair buffers              1,083      fanout, slew, capacitance and
-                                                   wire length
-scan cells of the flow                  1,071      lockup latches, scan_en
-                                                   buffers, scan-out muxes
-antenna diodes                          13
-spare cells and their ties              1,440      720 and 720
-SRAM macros                             10
-pad ring                                348        pads, bond pads, corners,
-                                                   fillers
-filler cells                            341,316
-======================================  =========  ==============================
+======================================  =========  =========  ==============================
+Kind                                    Cells      Release    Note
+                                                   1.1
+======================================  =========  =========  ==============================
+logic, registers included               33,129     33,228     6 clock gate copies included
+tie cells of the logic                  1,716      1,716
+clock buffers and inverters             1,228      2,014      core_clk 1,148, bus_clk 66,
+                                                              spi_sck 15
+hold buffers                            1,231      3,666      28 at the tree, 821 at global
+                                                              routing, 343 and 39 in the
+                                                              ECO of func and mbist, none
+                                                              in shift
+setup repair buffers                    6,160      6,235
+design rule repair buffers              1,153      1,083      fanout, slew, capacitance and
+                                                              wire length
+scan cells of the flow                  1,071      1,071      lockup latches, scan_en
+                                                              buffers, scan-out muxes
+antenna diodes                          15         13
+spare cells and their ties              1,440      1,440      720 and 720
+SRAM macros                             10         10
+pad ring                                348        348        pads, bond pads, corners,
+                                                              fillers
+filler cells                            350,866    341,316
+======================================  =========  =========  ==============================
+
+The clock buffers are 853 buffers of 2 and 133 of 4 on the leaves, 183 of 8
+and 46 of 16 on the inner levels and the root, and the SRAM branches. The
+setup repair buffers come almost all from timing-driven global placement,
+which buffers nets of more than 8 loads (about two thirds of their area)
+and long wires, and sizes the rest. Most of them sit on paths with more than
+1 ns of slack, but taking them out either breaks the fanout limit or costs
+slack on the neighbouring paths whose load they carry. The power recovery of
+the repair saves about 4,600 um2 at no timing cost once the filler cells are
+out, and was not run (section 8.2).
 
 The clock trees are given below at the slow corner with extracted wires, in
 ns from the clock edge at the pin. Arrivals are taken at the pad's output
@@ -1014,90 +1029,95 @@ clock's paths.
 =========  =========  =======  ======  =====  ===============  =====  ===============
 Clock      Registers  Buffers  Levels  Pad    Registers        Skew   SRAM lead
 =========  =========  =======  ======  =====  ===============  =====  ===============
-core_clk   6,961      1,920    8       2.528  4.219 to 4.748   0.530  0.615 to 0.865
-                                              (mean 4.397)            (20 pins)
-bus_clk    365        79       6       2.546  3.793 to 4.006   0.213  0.102 (2 pins)
-spi_sck    57         16       6       2.597  3.609 to 3.791   0.182  no SRAM
+core_clk   6,961      1,148    9       2.546  3.992 to 4.284   0.292  0.621 to 0.950
+                                              (mean 4.130)            (20 pins)
+bus_clk    365        66       5       2.542  3.580 to 3.776   0.196  0.045 (2 pins)
+spi_sck    57         15       6       2.595  3.632 to 3.691   0.059  no SRAM
 =========  =========  =======  ======  =====  ===============  =====  ===============
+
+The core_clk insertion delay, from the pad's output to the register mean, is
+1.584 ns (release 1.1: 1.869 ns).
 
 Routing gave the figures below.
 
 ======================================  =====================================
 Figure                                  Value
 ======================================  =====================================
-global route, tracks over the           988 on 654 gcell edges, all with
+global route, tracks over the           1,965 on 1,240 gcell edges, all with
 adjusted capacity                       free tracks
-global route after repair               1,075 on 721 gcell edges, all with
+global route after repair               2,317 on 1,294 gcell edges, all with
                                         free tracks
-tightest global route area              101% of what detailed routing fills,
-                                        at (907.2, 806.4) um, no area of the
-                                        die above 100%
+tightest global route area              103% of what detailed routing fills,
+                                        at (1,324.8, 1,353.6) um, 0.1% of
+                                        the die above 100%
 detailed routing violations             0 after routing and after each ECO
-antenna repair                          179 jumpers, 13 diodes
-signal and clock wire                   4.40 m, 401,094 vias
-design area at finish                   1,754,256 um2 (55%)
+antenna repair                          155 jumpers, 15 diodes
+signal and clock wire                   4.43 m, 399,560 vias
+design area at finish                   1,719,124 um2 (54%)
 ======================================  =====================================
 
-The worst slack through the stages is listed below. The detailed routing
-row is taken before the ECO, which repairs its hold miss of 12 ps (35 ps in
-total) at the fast corner.
+The clock nets on Metal4 and Metal5 at double spacing take more of those
+layers than in release 1.1, and global routing leaves more edges near their
+adjusted capacity, all with free tracks. Detailed routing ended with no
+violation.
+
+The worst slack through the stages is listed below. Hold is not repaired at
+the tree stage (section 6.8), so its hold figures are those before any hold
+buffer.
 
 ======================  ======  =========  ========
 Stage                   Corner  Setup      Hold
 ======================  ======  =========  ========
-clock tree              slow    +0.636     +0.101
-clock tree              fast    +3.232     +0.100
-global routing          slow    +0.356     +0.250
-global routing          fast    +3.353     +0.100
-detailed routing        slow    +0.101     +0.012
-detailed routing        fast    +3.699     -0.012
-ECO, func               slow    +0.100     +0.292
-ECO, func               fast    +3.699     +0.137
-ECO, mbist              slow    +0.103     +0.292
-ECO, mbist              fast    +3.699     +0.137
+clock tree              slow    +0.416     -0.401
+clock tree              fast    +3.234     -0.471
+global routing          slow    +0.351     +0.044
+global routing          fast    +3.308     +0.018
+detailed routing        slow    +0.083     -0.191
+detailed routing        fast    +3.728     -0.122
+ECO, func               slow    +0.250     +0.074
+ECO, func               fast    +3.727     +0.003
+ECO, mbist              slow    +0.250     +0.089
+ECO, mbist              fast    +3.727     +0.006
+ECO, shift              slow    +0.138     +0.089
+ECO, shift              fast    +5.626     +0.006
 ======================  ======  =========  ========
 
-Setup slack falls by 0.28 ns from the tree to global routing and by 0.26 ns
-more with extracted wires. The ECO's setup repair works to a margin of
-0.1 ns at the flow's RC, and the sign-off command measures more slack on
-the same layout (section 8.1). Hold repair adds most of its buffers at the
-tree and in the ECO of func.
+Setup slack falls by 0.07 ns from the tree to global routing and by 0.27 ns
+more with extracted wires before the ECO, which repairs setup to a margin of
+0.1 ns at the flow's RC and hold to the margin of section 6.8.
 
 8.1 Sign-off
 ------------
 
-The layout of commit d47b5ae was built from a clean checkout and judged by
-a whole sign-off run, signoff-4, in the modes func, mbist and shift and at
+The layout of commit da2b524 was built from a clean checkout and judged by
+a whole sign-off run, signoff-5, in the modes func, mbist and shift and at
 the three corners, with the static drop at the fast corner. The results of
-the layout checks are listed below. The run record "Fourth sign-off run"
+the layout checks are listed below. The run record "Fifth sign-off run"
 gives the rest.
 
 ============  ==========  ====================================================
 Check         Items       Result
 ============  ==========  ====================================================
-slack         60 of 60    setup +0.238 ns (func, slow), hold +0.051 ns
-                          (shift, fast)
-clocks        18 of 18
+slack         60 of 60    setup +0.285 ns (func, slow), hold +0.012 ns
+                          (mbist and shift, fast)
+clocks        18 of 18    clock-pin slew 98 ps at typical
 electrical    28 of 28    the 13 board-facing outputs within their tables
-placement     3 of 3      cell area 884,418 um2
+placement     3 of 3      cell area 849,286 um2
 macros        15 of 15
 grid          11 of 11
-ir            2 of 2      static drop VDD 1.27%, VSS 1.13% at 116.4 mW
+ir            2 of 2      static drop VDD 1.22%, VSS 1.04% at 112.1 mW
 routing       6 of 6      no router marker
 antenna       1 of 1      the pad and bond pad inputs have no antenna values
                           in their LEF and are not checked
 drc           3 of 3      no marker of the main rules and density
 lvs           25 of 25    memories and pad cells as black boxes
+goals         6 of 8      power 112.07 mW (goal 112) and clock network 17.63
+                          mW (goal 17.5) over, listed as open
 ============  ==========  ====================================================
 
 The grid's current density, from the run's own IR currents at the fast
-corner and the DC limits of the technology LEF, peaks at 0.269 of the limit
-on a TopVia2 array of VDD. The Metal1 rails reach 0.201 (VDD) and 0.176
-(VSS). The IR solver threads part of each rail's current through the
-supply-pin fingers of the cells along it, and the check judges those pieces
-on the rail's 0.44 um width. In signoff-3 they reached 0.116 so, and 0.20
-when judged on a finger's own 0.26 um, which leaves a margin of about 80%
-on Metal1 either way.
+corner and the DC limits of the technology LEF, peaks at 0.259 of the limit
+on a TopVia2 array of VDD (release 1.1: 0.269).
 
 8.2 Open items
 --------------
@@ -1105,9 +1125,19 @@ on Metal1 either way.
 The kit's extra rule decks are left out of the sign-off configuration,
 because the deck of the n-well rules takes about four hours on one thread.
 All six were run once on their own on the layout of signoff-4 and ended with
-no marker (run record "Release 1.1 run", section 4). The fill is not read
-back into timing. The current density is static, from the mean power of the
-bench's workload run.
+no marker (run record "Release 1.1 run", section 4), and not on the layout
+of release 1.2. The fill is not read back into timing. The current density
+is static, from the mean power of the bench's workload run.
+
+The workload power and the clock network's power stay 0.07 mW and 0.12 mW
+over the goals of this release (112 mW and 17.5 mW), and stand in
+``signoff/pending``. Cells that save more power slow the tree past its
+1.6 ns insertion limit (section 6.9 and run record "Clock tree of release
+1.2"). The setup repair buffers were analysed but not reduced. A power
+recovery of the repair on paths with positive slack, tried on a copy of a
+trial's routed database with placement estimates, saved about 4,600 um2
+with no loss of slack, and about 10,500 um2 for 0.31 ns of setup slack. It
+was not made a stage of the flow, so it was neither routed nor signed off.
 
 9. Metal-only fixes
 ===================

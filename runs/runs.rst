@@ -33,6 +33,31 @@ release-1    34c6616  release          +0.37    0.0      +0.07    0         0   
 signoff-4    d47b5ae  sign-off         +0.24    0.0      +0.05    0         0     0.88 cells  fourth_signoff
 release-1.1  0900f0e  release          +0.24    0.0      +0.05    0         0     0.88 cells  release_1_1
 extra-drc    d47b5ae  extra DRC        --       --       --       --        0     --          release_1_1
+ct-A         c0040e8  final DEF        +0.10    0.0      +0.12    0         0     0.89 cells  clock_tree
+ct-B         c0040e8  final DEF        +0.19    0.0      +0.09    0         0     0.86 cells  clock_tree
+ct-C         c0040e8  final DEF        +0.24    0.0      +0.09    0         0     0.86 cells  clock_tree
+ct-D         c0040e8  final DEF        +0.17    0.0      +0.09    0         0     0.86 cells  clock_tree
+ct-E         c0040e8  final DEF        +0.32    0.0      +0.10    0         0     0.85 cells  clock_tree
+ct-F         c0040e8  final DEF        +0.20    0.0      +0.08    0         0     0.86 cells  clock_tree
+ct-G         c0040e8  final DEF        +0.20    0.0      +0.09    0         0     0.86 cells  clock_tree
+ct-H         c0040e8  final DEF        +0.20    0.0      +0.09    0         0     0.86 cells  clock_tree
+ct-I         c0040e8  final DEF        +0.23    0.0      +0.08    0         0     0.86 cells  clock_tree
+ct-J         c0040e8  final DEF        +0.23    0.0      +0.08    0         0     0.86 cells  clock_tree
+ct-K         c0040e8  final DEF        +0.15    0.0      +0.09    0         0     0.86 cells  clock_tree
+ct-L         c0040e8  final DEF        +0.12    0.0      +0.08    0         0     0.86 cells  clock_tree
+ct-M         c0040e8  final DEF        +0.12    0.0      +0.00    0         0     0.85 cells  clock_tree
+ct-N         c0040e8  final DEF        +0.42    0.0      +0.00    0         0     0.84 cells  clock_tree
+ct-O         ff5d3cd  final DEF        +0.25    0.0      +0.01    0         0     0.85 cells  clock_tree
+ct-P         ff5d3cd  final DEF        +0.13    0.0      +0.00    0         0     0.85 cells  clock_tree
+ct-P2        ff5d3cd  final DEF        +0.13    0.0      +0.01    0         0     0.85 cells  clock_tree
+ct-Q         ff5d3cd  final DEF        +0.12    0.0      -0.00    0         0     0.85 cells  clock_tree
+ct-R         ff5d3cd  final DEF        +0.14    0.0      -0.00    0         0     0.85 cells  clock_tree
+ct-S1        ff5d3cd  final DEF        +0.17    0.0      +0.00    0         0     0.85 cells  clock_tree
+ct-S2        da2b524  final DEF        +0.25    0.0      +0.00    0         0     0.85 cells  clock_tree
+ct-T         ff5d3cd  final DEF        +0.10    0.0      +0.00    0         0     0.86 cells  clock_tree
+ct-T2        ff5d3cd  final DEF        +0.09    0.0      +0.00    0         0     0.86 cells  clock_tree
+signoff-5    da2b524  sign-off         +0.29    0.0      +0.01    0         0     0.85 cells  fifth_signoff
+release-1.2  RELC     release          SETUP5   0.0      HOLD5    0         0     AREA5       release_1_2
 ===========  =======  ===============  =======  =======  =======  ========  ====  ==========  =================
 
 The DRC column of signoff-1 reads n/f because its DRC deck had not finished
@@ -66,3 +91,13 @@ Release-1.1 is the run of release 1.1 with the command's release bars, from
 a clean checkout, and its figures equal signoff-4's. Extra-drc ran the kit's
 extra rule decks alone on the GDS of signoff-4, the n-well deck included,
 and found no marker.
+
+The rows ct-A to ct-T2 are the trial layouts of the release 1.2 clock tree,
+each from the legalized database of the release 1.1 flow to the final DEF
+(run record clock_tree). Ct-A to ct-N ran from working copies of the flow on
+commit c0040e8, and ct-P to ct-T2 from commit ff5d3cd with the settings that
+the record lists given on the make command line. Their WNS and hold figures are the ECO stage's, with
+the flow's extraction. From ct-M on, the flow times hold with 0.05 ns of
+extra uncertainty (layout notes, section 6.8), so a hold figure near zero
+there stands for about +0.05 ns at sign-off. Ct-S2 is the flow of commit
+da2b524, and signoff-5 rebuilt the same final DEF from a clean checkout.
