@@ -57,7 +57,7 @@ ct-S2        da2b524  final DEF        +0.25    0.0      +0.00    0         0   
 ct-T         ff5d3cd  final DEF        +0.10    0.0      +0.00    0         0     0.86 cells  clock_tree
 ct-T2        ff5d3cd  final DEF        +0.09    0.0      +0.00    0         0     0.86 cells  clock_tree
 signoff-5    da2b524  sign-off         +0.29    0.0      +0.01    0         0     0.85 cells  fifth_signoff
-release-1.2  RELC     release          SETUP5   0.0      HOLD5    0         0     AREA5       release_1_2
+release-1.2  d7f6971  release          +0.29    0.0      +0.01    0         0     0.85 cells  release_1_2
 ===========  =======  ===============  =======  =======  =======  ========  ====  ==========  =================
 
 The DRC column of signoff-1 reads n/f because its DRC deck had not finished
@@ -101,3 +101,6 @@ the flow's extraction. From ct-M on, the flow times hold with 0.05 ns of
 extra uncertainty (layout notes, section 6.8), so a hold figure near zero
 there stands for about +0.05 ns at sign-off. Ct-S2 is the flow of commit
 da2b524, and signoff-5 rebuilt the same final DEF from a clean checkout.
+Release-1.2 judged the layout of signoff-5 with the command's release bars,
+in the same clone after pulling commit d7f6971, and failed on the two power
+goals alone, which the release bars do not let stand open.
