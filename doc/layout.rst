@@ -479,13 +479,14 @@ constraint checks. The clock tree and routing follow in sections 6 to 8.
 6. Clock tree
 =============
 
-The clock trees are built from the plan in this section by
-``flow/clock_plan.tcl`` before the tree and ``flow/clock_tree.tcl`` after it.
-The plan starts from the sinks of each clock, sets the cells, cluster limits,
-repeater spacing and routing layers of the tree from them, and derives the
-insertion delay and skew that these give. Section 6.9 sets the planned
-figures against the measured ones, and section 6.10 gives the cause of the
-growth of the tree between releases 1.0 and 1.1.
+The clock trees are placed from the plan in this section by
+``flow/clock_plan.tcl`` before the tree stage, from the sinks and regions that
+the script finds in the placed database. Every level,
+from the pad down to the leaves, is placed by the script, and the tree
+builder only keeps the trees and propagates the clocks.
+``flow/clock_tree.tcl`` then balances the trees, adds the early SRAM
+branches and repairs setup. Section 6.12 sets the planned figures against
+the measured ones.
 
 6.1 Sinks
 ---------
@@ -514,312 +515,339 @@ bus_clk    hit-list port B clock pins                  2
 spi_sck    SPI port                                    57
 =========  ==========================================  =====================
 
-The 6,961 core_clk registers spread over the whole core. About 61% stand in
+Of the 6,961 core_clk registers, 4,801 hang directly on the pad net after
+synthesis and 2,160 behind the eight lane clock gates. About 61% stand in
 the logic region west of the bank column, 30% in the four lane channels and
-the rest along the north edge of the logic region. The core_clk pad stands on
-the north edge at x = 1,288 um, above the east end of the logic region, so
-the farthest sinks (the south-west of the logic region and the east ends of
-channels 0 and 1) lie about 2,200 to 2,400 um of Manhattan distance from it.
-
-The tree builder traces core_clk through the test input of both clock
-multiplexers, so it builds the bus and SPI trees as branches of the core_clk
-tree and balances them against it (section 6.7). It therefore sees 7,383
-registers and latches, and the 22 SRAM clock pins, under core_clk. The
-bus_clk and spi_sck pads each drive only a short branch to their
-multiplexer's functional input.
+the rest along the north edge of the logic region. The core_clk pad stands
+on the north edge at x = 1,288 um, above the east end of the logic region.
+The farthest registers, in the south-west of the logic region, lie about
+2,100 um of Manhattan distance from it, and the east ends of channels 0 and
+1 about 2,200 um once the trunk goes round the bank column (section 6.3).
 
 6.2 Structure
 -------------
 
-The tree is built by the tree builder with each level set: its root cell,
-the cells of its inner levels, the leaf cell, the cluster size and diameter,
-the repeater spacing and the leaf slew. The tree builder places the cells,
-balances the branches, and finds the sinks behind the clock gates and the
-test multiplexers by itself. The settings below are those of the
-``Clock tree`` section of ``flow/config.mk``.
+Every register is reached through five levels of buffers, each level with a
+fanout of at most 8, which is the kit's fanout limit. The levels are listed
+below from the pad down, with the cell of each and its planned count.
 
-=======================  =====================  ======================================
-Level                    Cell                   Limit
-=======================  =====================  ======================================
-root                     ``sg13g2_buf_16``      one, on the nearest rows to the pad
-repeaters                ``sg13g2_buf_16``      at most 1,000 um apart
-inner levels             ``sg13g2_buf_8`` or    fanout 8
-                         ``sg13g2_buf_16``
-leaves                   ``sg13g2_buf_2`` or    8 clock pins within 300 um,
-                         ``sg13g2_buf_4``       slew 0.2 ns at the slow corner
-SRAM branch              ``sg13g2_buf_16`` or   one to two for each SRAM
-                         ``sg13g2_buf_8``       (section 6.6)
-=======================  =====================  ======================================
+==============  =====================  =======  ===========================================
+Level           Cell                   Count    Drives
+==============  =====================  =======  ===========================================
+pad buffer      ``sg13g2_buf_16``      2        up to 8 roots, beside the pad
+root            ``sg13g2_buf_16``      14       the trunk to one region buffer, from
+                                                beside the pad; the trunk also carries the
+                                                clock gates and test multiplexers near
+                                                the region buffer
+region buffer   ``sg13g2_buf_16``,     14       up to 6 taps at their centroid, and the
+                sized down by the               small clock gates near it
+                balance
+tap             ``sg13g2_buf_8``,      about    up to 8 leaves, at the centroid of up to
+                sized down by the      130      64 registers
+                balance
+leaf            ``sg13g2_buf_2``, or   about    up to 8 clock pins
+                ``sg13g2_buf_4`` where 910
+                its pins span more
+                than 120 um
+==============  =====================  =======  ===========================================
 
-The fanout limit of 8 in the kit's Liberty binds clock pins too, so a leaf
-drives at most 8 sinks. The 7,383 register and latch sinks need at least 923
-leaves. Clusters are not all full where sinks thin out (channel ends, the
-north edge), so about 950 leaves are planned. The tree builder joins the
-leaves in pairs and fours up to the root, which gives about 130, 20 and 5
-inner buffers on the way up. With the root, the repeaters and about 15 SRAM
-branch buffers, the core_clk tree is planned at about 1,130 buffers, and the
-bus and SPI trees at about 70 and 15. A path from the root to a register
-passes 8 to 9 buffers.
+The groups are cut geometrically. The registers of each region (each lane
+channel, and the logic region) are halved along the longer side of their
+bounding box at the median, again and again, until each group holds at most
+64, and each such group becomes a tap. Its registers are halved in the same
+way into leaves of at most 8, and the taps of a region into groups of at
+most 6 that each get a region buffer, which leaves two places on each region
+buffer for small clock gates. The 4,801 registers on the pad net give 78
+taps in 14 region groups. A group of 64 registers spans about 150 by 150 um
+in the logic region and 400 by 80 um in a channel, so a leaf's pins lie
+within about 40 um and a tap's leaves within about 200 um.
 
-A leaf is a buffer of 2 or of 4, sized by the tree builder for its load.
-The leaf level draws most of the clock network's power, because it switches
-every cycle and its cells are the most numerous, and a buffer of 2 takes
-about half the internal energy of a buffer of 4 (0.013 against 0.025 pJ a
-transition at the fast corner). A buffer of 2 has an output resistance of
-about 2.2 kOhm at the slow corner, so with 8 clock pins of 2.75 fF and the
-wire of a cluster (about 150 um, 25 fF) it reaches a slew of about 0.2 ns.
-That is the leaf slew of the plan. Sign-off allows 0.15 ns at the typical
-corner, where slews are about two thirds of the slow corner's, so the
-leaves reach about 0.13 ns there at most. An inner level drives up to 8 leaf
-inputs of 2.8 to 4 fF and several hundred um of wire, which a buffer of 8
-(0.54 kOhm) drives in about 0.17 ns. The cluster diameter of 300 um bounds
-the leaves at the edges of the regions. Inside the regions the fanout limit
-and the slew bind first, at clusters of about 40 um.
+A path from the pad to a register passes the pad buffer, the root, the
+region buffer, the tap and the leaf, five buffers. A path through a clock
+gate passes four, or five for a small gate, because the gate takes the place
+of the region buffer or of the tap. The release 1.2 tree had 9 on its
+longest path.
 
-The leaf slew is set as ``set_max_transition -clock_path`` on the clocks in
-the flow only. Without it the tree builder aims at about 0.084 ns, which
-needs buffers of 4 or 8 on most leaves, or 4 to 5 sinks on each leaf when
-its sizing switches to small leaves (section 6.10).
+The trees below the two test multiplexers are built in the same way
+(section 6.6). The tree builder is given no net to build, because every
+level of the plan is placed by the script, and it is run only so that the
+flow's tree stage keeps the trees and propagates the clocks.
 
-6.3 Clock gates
----------------
-
-Each lane's clock gate serves 270 registers, which placement spreads over the
-logic region and up to three lane channels. A gated branch that crosses a
-bank row must go round it, since Metal4 is blocked over the banks, and the
-tree's estimates do not see the detour. In trial runs such branches came out
-0.1 to 0.2 ns late once routed, and set the skew of the whole tree.
-``flow/clock_plan.tcl`` therefore gives each gate a copy for every region
-other than its own that holds more than 16 of its registers. The copy has
-the same clock and enable inputs, stands among its registers, and drives
-them, so that every gated branch stays inside one region. Its test enable is
-taken from the nearest net of the held scan_en tree with room for one more
-load. On the current netlist six copies are made.
-
-6.4 Trunk and routing layers
+6.3 Trunk and routing layers
 ----------------------------
 
-Clock nets are routed on Metal4 (vertical) and Metal5 (horizontal) only.
-Their resistance in the flow's estimates is 0.63 and 0.68 Ohm/um, against
-2.5 Ohm/um on Metal2 and 1.5 Ohm/um on Metal3. In release 1.1 the clock nets
-were routed on Metal2 to Metal5. That tree was balanced on placement
-estimates to 0.27 ns, but its routed branches to the south channels came out
-up to 0.5 ns late with extracted wires, and the skew at sign-off's corner
-and extraction rose to 0.73 ns. The layers are set before the tree, so the
-tree builder prices the clock nets on the layers they are routed on, and
-again before global routing.
+The pad cell's output is weak. With six buffers of 16 on its net, its slew
+was 0.49 ns and the net took 0.24 ns to the buffers, so it drives at most 8
+loads: two pad buffers, the SRAM root and the first buffers of the SRAM
+branches of the farthest banks (section 6.10). All stand on the rows nearest
+the pad.
 
-A repeater of 16 at the slow corner has an intrinsic delay of 0.127 ns, an
-output resistance of about 0.27 kOhm and an input capacitance of 16 fF. On
-Metal4 and Metal5 (about 0.65 Ohm/um and 0.13 fF/um on average) a segment of
-length L takes
+Each region buffer has a root of its own beside the pad, which drives the
+trunk wire to it. A trunk of Metal4 and Metal5 driven by a buffer of 16
+takes
 
     t(L) = 0.127 + 0.27 kOhm x (0.13 fF/um x L + 16 fF) + 0.38 x r x c x L^2
 
-which is 0.150 ns for 400 um (0.38 ns/mm), 0.180 ns for 800 um (0.23 ns/mm)
-and 0.20 ns for 1,000 um (0.20 ns/mm). The intrinsic delay dominates, so a
-longer segment is faster per mm until the slew binds. At 1,000 um the slew
-at the far end is about 0.11 ns, and at about 1,250 um it reaches 0.15 ns,
-beyond which the next repeater's own delay grows with it. The repeaters
-therefore stand at most 1,000 um apart. The farthest
-sinks then sit two repeaters below the root.
+which is 0.34 ns for 2,100 um and 0.16 ns for 600 um, with a slew of about
+0.35 ns at the far end. A repeater halfway would save nothing, since its
+own 0.13 ns is more than the 0.07 ns of wire delay that it takes off, so
+repeaters stand only where a trunk is longer than 2,500 um, which no trunk
+of this floorplan needs. A trunk into a lane channel runs down west of the
+bank column and then east along the channel, since the banks block Metal1
+to Metal4 and Metal5 runs east to west. Because the pad stands west of the
+column, that path is as long as the straight estimate that the tree stage
+uses.
 
-Every clock net, leaves and SRAM branches included, is routed at double
-spacing (``CLOCK_NET_SPACING``, a non-default rule assigned after the tree).
-The wider gaps lower the coupling capacitance of the clock, which switches
-every cycle, and keep the routed delays of the long nets close to the
-estimates. In the trials the rule took 0.3 mW off the clock network and 0.02
-ns off the insertion delay (run record "Clock tree of release 1.2"). A trunk
-net of 1,000 um driven by a buffer of 16 carries about 30 uA on average at
-the fast corner, against 400 uA for minimum-width Metal4 or Metal5 in the
-kit's DC limits.
+Clock nets are routed on Metal4 (vertical) and Metal5 (horizontal) only, at
+double spacing (``CLOCK_NET_SPACING``, a non-default rule assigned after the
+tree). Their resistance in the flow's estimates is 0.63 and 0.68 Ohm/um,
+against 2.5 Ohm/um on Metal2 and 1.5 Ohm/um on Metal3, and the wider gaps
+lower the coupling capacitance of nets that switch every cycle. A trunk of
+2,100 um driven by a buffer of 16 carries about 40 uA on average at the fast
+corner, against 400 uA for minimum-width Metal4 or Metal5 in the kit's DC
+limits.
 
-6.5 Insertion delay and skew
-----------------------------
+6.4 Clock gates
+---------------
 
-The planned insertion delay at the slow corner, from the pad's output to the
-farthest register, is the sum below.
+Each lane's clock gate serves 270 registers, which placement spreads over the
+logic region and up to three lane channels. The registers of each gate are
+cut, inside each region, into groups of at most 64 in the same way as the
+taps. The group nearest the gate stays on it and the gate moves to the
+group's centroid, and every other group gets a copy of the gate with the same
+clock, enable and test enable inputs, placed at its centroid. The 8 gates
+become 48 (40 copies on the current netlist), and none of their branches
+crosses a bank row. The test enable of a copy comes from the nearest net of
+the held scan_en tree with room for one more load. Where every net is full,
+the nearest one gets a buffer that takes over two of its loads and also
+drives the copy.
 
-=============================================  ==========
-Part                                           Delay (ns)
-=============================================  ==========
-pad to root, about 190 um of Metal4            0.01
-root buffer                                    0.16
-two repeaters                                  0.40
-three to four inner levels                     0.55
-leaf with its cluster                          0.25
-wire below the repeaters not counted above     0.1
-=============================================  ==========
+A gate drives one tap, which drives the leaves of its group. The gate,
+``sg13g2_slgcp_1``, takes about 0.2 ns at the slow corner with that load,
+about as long as a region buffer with its taps, so each gate hangs on the
+trunk of the nearest region buffer of its own region, in place of a region
+buffer. A gate of 32 registers or fewer drives one or two leaves through
+its tap and is faster by about a region buffer's delay, so it hangs on the
+nearest region buffer itself where that has room. A trunk carries its
+region buffer and up to 7 gates and multiplexers.
 
-The sum is about 1.5 ns. The tree builder balances every register to the
-latest one, so the mean insertion delay is planned at about 1.5 ns, against
-1.6 ns as the limit of this release. The skew budget is 0.35 ns at the slow
-corner with extracted wires. The tree is balanced to about 0.23 ns on
-placement estimates, and routing on the upper layers, with the gated branches
-kept inside their regions, adds up to about 0.05 ns.
+6.5 Taps and leaves
+-------------------
 
-Each nanosecond of tree below the common point of two registers costs about
-50 ps of their slack under 5% OCV. With the insertion delay near 1.5 ns and
-the common point of most paths at the inner levels, OCV costs a typical path
-0.05 to 0.07 ns of setup and hold.
+A leaf drives up to 8 clock pins of 2.5 to 3 fF each and about 40 um of
+wire, about 30 fF in all. A buffer of 2 (about 2.2 kOhm at the slow corner)
+reaches a slew of about 0.2 ns there, which is the leaf slew of the plan,
+and takes about 0.22 ns. A leaf whose pins span more than 120 um gets a
+buffer of 4. Sign-off allows 0.15 ns of clock slew at the typical corner,
+where slews are about two thirds of the slow corner's, so the leaves reach
+about 0.13 ns there. A tap drives 8 leaf inputs of 2.5 fF and about 200 um of
+wire, about 50 fF, which a buffer of 8 drives in about 0.15 ns.
 
-6.6 Early SRAM branch
----------------------
-
-The SRAM read path and input hold of the design specification, section 5.5,
-want the SRAM clock pins 0.5 to 1.0 ns ahead of the registers. Each SRAM gets
-a branch of its own, which drives its functional and self-test clock pins on
-one net. The first buffer of the branch stands beside the driver of the tree
-net that feeds it, and repeaters follow at most 1,200 um apart on the way to
-the SRAM. The tree net thus sees one more input pin, and the registers below
-it keep their latency. In release 1.1 the branch buffer stood at the SRAM,
-and its input wire of up to 1,200 um loaded nets high in the tree.
-
-Each branch is tried on the twelve tree nets with room for one more load
-whose arrival promises the lead best, and on the pad's own net, each with a
-first buffer of 16 and of 8, and the choice whose lead comes nearest the aim
-is kept. The SRAMs farthest from the pad choose first. The aim is 0.7 ns on
-placement estimates at the slow corner. Routed and extracted, the leads come
-out 0.1 to 0.25 ns larger, the more so the longer the branch, so the aim
-keeps the routed leads inside the window.
-
-At the slow corner an SRAM data input with ordinary slews (0.12 ns on the
-clock, 0.09 ns on the data) needs 1.01 ns of hold, and its register's
-clock-to-output and wire give about 0.41 ns. With the hold uncertainty and
-OCV, its hold slack is about the lead less 0.74 ns. A lead of 0.8 ns or more
-therefore meets hold at the slow corner with no buffer, and leads of 0.7 to
-0.8 ns need a little. At the fast corner the tree is about half as fast, so
-the lead is about 0.45 ns, and the same input meets hold by about 0.15 ns.
-Hit-list port B is clocked from the bus tree with no lead, and its inputs are
-padded by hold repair.
-
-6.7 Shift and self-test modes
------------------------------
+6.6 Test multiplexers, bus and SPI trees
+----------------------------------------
 
 In shift mode both test multiplexers select core_clk, and the bus and SPI
 domains are clocked from the core_clk pad through them. In the self-test
 mode only the bus multiplexer selects core_clk, so hit-list port B and the
-result port are timed at 7.5 ns against the self-test controller. Because
-the tree builder builds the trees behind the multiplexers as branches of the
-core_clk tree, the bus and SPI registers arrive within the skew budget of
-the core_clk registers in these modes. Capture paths between the domains in
-shift mode, and the port B paths in the self-test mode, are then ordinary
-single-cycle paths. The ECO repairs hold in a round for each of the
-functional, self-test and shift modes.
+result port are timed at 7.5 ns against the self-test controller. Capture
+paths between the domains in shift mode, and the port B paths in the
+self-test mode, are then single-cycle paths that need the bus and SPI
+registers to arrive with the core_clk registers.
 
-The bus tree alone needs three levels below its multiplexer for 365
-registers (46 leaves, 6, 1), at about 0.55 ns. Balanced against the core_clk
-tree, whose mean insertion is about 1.5 ns, it gets one to three more levels
-of delay, so up to 6 levels are planned for the bus and SPI trees, against
-the 4 that an unbalanced tree would need. The clock target check holds both
-to 6. Scan chains change domain
-only through a lockup latch, which holds the data for half a cycle, so hold
-along the chains does not depend on this balance.
+Each multiplexer drives one buffer of 16 beside it. Its registers are cut
+into taps and leaves like those of a region, and its taps into pairs, each
+with a region buffer fed from that buffer. The bus tree has 365 registers
+in 6 taps, by the command port near the west pads and the result port in
+the north of the logic region, so it gets three region buffers, and the SPI
+tree one. Below its multiplexer each tree thus has four levels, which is the
+figure that the clock target check holds them to.
 
-6.8 Hold margin
----------------
+The core_clk input of each multiplexer is placed after the balance (section
+6.7). The functional timing gives the delay from the multiplexer's input to
+its registers (about 1.0 ns for the bus tree). The core_clk input is
+moved to the net of the top of the tree (a pad buffer, root, trunk or region
+net with room for a load) whose arrival with that delay comes nearest the
+mean of the core_clk registers. In shift and self-test modes the bus and
+SPI registers then arrive with the core_clk registers to within the spread
+of the trunk arrivals, about 0.1 ns. Scan chains change domain only through
+a lockup latch, which holds the data for half a cycle, so hold along the
+chains does not depend on this balance.
+
+6.7 Balance
+-----------
+
+The trunks differ in length by up to 1,500 um, so the near regions arrive
+up to 0.2 ns before the far ones, and the taps of one region differ by their
+distance from the region buffer. ``flow/clock_tree.tcl`` balances both after
+the tree builder has run, on placement estimates at the slow corner:
+
+1. The latest branch is the latest mean arrival of the registers below any
+   region buffer or any clock gate on a trunk. The multiplexers are left
+   out, because their registers carry the other clocks in functional mode.
+2. Each region buffer whose registers arrive earlier than that by more than
+   0.02 ns is made smaller, one size of ``CLOCK_BALANCE_CELLS`` (buffers of
+   16, 8, 4 and 2) at a time, as long as its mean does not pass the latest
+   by more than 0.02 ns.
+3. Each tap below a region buffer or a gate is then made smaller in the same
+   way.
+
+A step down from a buffer of 16 to 8 adds about 0.05 ns to a region buffer
+with 8 taps, and from 8 to 4 about 0.1 ns, so the balance covers up to about
+0.3 ns at the region level and 0.15 ns at the tap level. It raises the mean
+arrival of the registers by about 0.15 ns on the current placement, and the
+smaller cells also lower the clock network's power.
+
+6.8 Insertion delay, skew and OCV
+---------------------------------
+
+The planned insertion delay at the slow corner with extracted wires, from
+the pad's output to the registers of the farthest region, is the sum below.
+The balance brings the other regions to the same figure, so it is also the
+planned mean.
+
+=============================================  ==========
+Part                                           Delay (ns)
+=============================================  ==========
+pad net, up to 8 buffer inputs                 0.10
+pad buffer with 5 roots                        0.15
+root with its trunk of 2,100 um                0.35
+region buffer with 8 taps                      0.22
+tap with 8 leaves                              0.18
+leaf with its 8 clock pins                     0.22
+wire from the leaves to the pins               0.03
+=============================================  ==========
+
+The sum is 1.25 ns, against 1.45 ns as the limit of this release. The skew
+budget at the slow corner with extracted wires is 0.35 ns. The balance
+leaves the region and tap means within 0.02 ns of the latest on placement
+estimates, and a leaf's pins spread by about 0.03 ns. Routing adds the
+difference between the estimated and the routed trunk, up to about 0.1 ns
+for the long trunks, and the early SRAM branches load the pad net and some
+trunks after the balance, about 0.05 ns. About 0.2 ns of skew is planned.
+
+Each nanosecond of tree below the common point of two registers costs about
+50 ps of their slack under 5% OCV. Two registers in one region share the
+tree down to their region buffer or tap, so their paths have about 0.4 to
+0.6 ns of tree below the common point, against about 0.9 ns in release 1.2,
+and OCV costs them about 0.02 to 0.03 ns of setup and hold instead of 0.05.
+Paths between regions share only the pad buffer and keep about the release
+1.2 figure.
+
+6.9 Clock network power
+-----------------------
+
+The clock network's power at the fast corner is that of its cells and of the
+wire and pin capacitance that they switch every cycle. The table below gives
+it by level, from the cells and loads of the tree on the current placement,
+with placement estimates and the clock's own activity.
+
+=================================  =======  ==========
+Level                              Cells    Power (mW)
+=================================  =======  ==========
+pad buffers, roots, SRAM root      17       1.21
+region buffers                     15       0.48
+taps                               133      2.16
+leaves and their clock pins        961      10.38
+clock gates                        48       0.31
+bus and SPI tree buffers           7        0.20
+SRAM branches                      20       0.90
+total                                       15.63
+=================================  =======  ==========
+
+The leaves take two thirds of it, because they switch the register clock
+pins. The same estimate gives 16.23 mW for the tree of release 1.2, whose
+sign-off figure was 17.63 mW. Scaled alike, the plan expects about 17.0 mW
+at sign-off, against 17.5 mW as the goal. The tree of release 1.2 drove its
+leaves through four more levels of inner buffers (4.74 mW by the same
+estimate, against 3.85 mW for the pad buffers, roots, region buffers and
+taps here), and it had to use leaves of 4 where the shorter insertion delay
+now allows leaves of 2. A buffer of 2 takes about half the internal energy
+of a buffer of 4 (0.013 against 0.025 pJ a transition at the fast corner).
+
+6.10 Early SRAM branch
+----------------------
+
+The SRAM read path and input hold of the design specification, section 5.5,
+want the SRAM clock pins 0.5 to 1.0 ns ahead of the registers. Each SRAM gets
+a branch of its own, which drives its functional and self-test clock pins on
+one net. The first buffer of the branch stands beside the driver of the net
+that feeds it, so that net sees only one more input, further buffers stand
+where the branch is longer than 2,500 um, and the last stands at the SRAM.
+The SRAM clock pins allow a slew of 0.595 ns at the slow corner, which a
+last wire of about 900 um from a buffer of 16 already passed in a trial
+(0.83 ns). The branch is tried on the pad net while it has room, on the
+SRAM root and on the nets of the top of the tree whose arrival promises the
+lead best, each with a first buffer of 16 and of 8, and the choice whose
+lead comes nearest 0.7 ns on placement estimates is kept. The SRAMs
+farthest from the pad choose first.
+
+The farthest banks, in channels 0 and 1, lie about 2,000 um of routed wire
+from the pad. Their branch takes about 0.6 ns from the pad net, so with the
+register insertion delay of 1.25 ns their lead is about 0.6 to 0.65 ns,
+which is why they start from the pad net itself. At the slow corner an SRAM
+data input with ordinary slews needs 1.01 ns of hold, and its register's
+clock-to-output and wire give about 0.41 ns, so with the hold uncertainty and
+OCV its hold slack is about the lead less 0.74 ns, and the inputs of banks
+with a lead under about 0.75 ns need hold buffers. At the fast corner the
+tree is about half as fast, so the lead is about 0.35 ns, and the same input
+meets hold by about 0.1 ns. Hit-list port B is clocked from the bus tree
+with no lead, and its inputs are padded by hold repair.
+
+6.11 Hold margin and extraction
+-------------------------------
 
 Hold is repaired at global routing and in the ECO, both corners, with a
 margin of 0.05 ns at every endpoint. The margin is carried as extra hold
 uncertainty on every clock, which only the flow reads
 (``flow/hold_margin.tcl``), and the repairs run with ``HOLD_SLACK_MARGIN``
 just under zero. With a margin of zero or more the repairs of the router
-also pad endpoints that already meet it narrowly, and in a trial that took
-1,402 hold buffers in the ECO where 418 served with the margin carried as
-uncertainty. Hold is not repaired at the tree stage, because the SRAM leads
-read 0.1 to 0.25 ns short on placement estimates there.
+also pad endpoints that already meet it narrowly. Hold is not repaired at
+the tree stage, because the SRAM leads read short on placement estimates
+there.
 
-The margin covers the difference between the flow's timing and sign-off's.
-The ECO times extracted wires with the capacitance scaled to sign-off's
-maximum and minimum rules. In release 1.1 its hold at the fast corner in the
-functional mode (0.137 ns) came within 0.006 ns of sign-off's (0.131 ns).
-Release 1.1 used 0.1 ns everywhere, which padded every scan path and
-register input that met hold by less. The SRAM inputs take the same margin.
-A trial that gave them a separate one showed that a hold uncertainty set on
-a pin replaces the clock's own 0.05 ns there rather than adding to it.
+The ECO and the route figures extract the wires with each via layer's
+resistance from the technology LEF (``flow/cut_resistance.tcl``), as
+sign-off does. The platform's RC settings leave the vias at a tenth of those
+values (2 Ohm against 20 Ohm on Via1 to Via4), and every clock pin sits
+under a via stack from Metal1 to the clock's Metal4 or Metal5. In release
+1.2 the flow read the bus-to-core synchronizer paths of the self-test and
+shift modes 0.036 to 0.048 ns more optimistic than sign-off, for this reason
+alone: the two-corner and one-corner sessions agreed to 0.1 ps. With the
+vias at a tenth, the ECO also padded SRAM inputs that met hold (343 hold
+buffers in the functional round of release 1.2 against 55 with the LEF
+values), and read setup at the slow corner about 0.05 ns better than it is.
 
-In the self-test and shift modes the flow reads the paths between the bus and
-core domains about 0.04 ns more optimistic than sign-off does, because it
-times both corners in one session and the clock behind the multiplexer takes
-part of its latency from the other corner. Those paths keep a thinner margin
-at sign-off than the rest (section 6.9).
+6.12 Planned and measured
+-------------------------
 
-6.9 Planned and measured
-------------------------
+The planned figures of this section are set against those of the routed
+layout in the table below, once the layout of this release is built.
 
-The planned figures are set against those measured on the layout of the
-signoff-5 build below, with the flow's extraction at the slow corner as
-``make route-figures`` gives them.
+==========================================  ===================
+Figure                                      Planned
+==========================================  ===================
+core_clk buffers, SRAM branch included      about 1,100
+buffers from the pad to a register          5
+mean insertion, pad output to registers     about 1.25 ns
+skew at the registers                       about 0.2 ns
+SRAM lead                                   0.5 to 1.0 ns
+bus_clk and spi_sck levels below the        4
+multiplexer
+clock gate copies                           40
+==========================================  ===================
 
-==========================================  ===================  ===================
-Figure                                      Planned              Measured
-==========================================  ===================  ===================
-core_clk buffers, SRAM branch included      about 1,130          1,148
-buffers from the root to a register         8 to 9               9 at most
-mean insertion, pad output to registers     about 1.5 ns         1.584 ns
-skew at the registers                       0.35 ns at most      0.292 ns
-SRAM lead                                   0.5 to 1.0 ns        0.621 to 0.950 ns
-bus_clk and spi_sck levels                  up to 6              5 and 6
-bus_clk and spi_sck buffers                 about 70 and 15      66 and 15
-clock gate copies                           --                   6
-hold buffers                                --                   1,231
-==========================================  ===================  ===================
-
-The insertion delay comes out near the top of the plan, because the tree
-builder joins the leaves in pairs up to the root rather than in eights, and
-a path passes 9 buffers where 6 would do with fanouts of 8 at every level.
-
-6.10 Growth of the stock tree
+6.13 Growth of the stock tree
 -----------------------------
 
-With the flow's stock tree settings (cluster size 8 and nothing else), the
-tree builder made 1,332 core_clk buffers on the legalized placement of
-release 1.0 and 2,011 on that of release 1.1, with the same commands and the
-same 7,406 sinks. Its leaves went from mostly buffers of 4 and 8 with 7 or 8
-loads to mostly buffers of 2 and 4 with 4 or 5 loads. The cause is the 60
-spare buffers of 4 that release 1.1 added (``spare_NN_09_buf_4``), which are
-placed FIRM. Trees built on the release 1.1 placement with controlled
-changes gave the counts below.
-
-======================================================  =======  ======  =================
-Change to the release 1.1 placement before the tree     Buffers  Leaves  Leaf loads, mostly
-======================================================  =======  ======  =================
-none                                                    2,011    1,621   4 and 5
-the 1,440 spare and tie cells deleted                   1,352    1,082   7 and 8
-the 720 tie cells deleted                               2,011    1,621   4 and 5
-dont_touch taken off every spare cell                   2,011    1,621   4 and 5
-every spare cell PLACED in place of FIRM                1,373    1,083   7 and 8
-only the 60 spare buffers PLACED, nothing moved         1,358    1,054   7 and 8
-30 of the 60 spare buffers PLACED                       1,337    1,057   7 and 8
-the 60 spare buffers kept FIRM, swapped to buffers of   2,011    1,621   4 and 5
-2
-release 1.0 placement, 61 logic buffers of 4 set FIRM   1,352    1,069   7 and 8
-======================================================  =======  ======  =================
-
-The switch is global, not local: the extra leaves are spread over the whole
-core at about 1.5 times the density, and the share of leaves within 30 um of
-a spare buffer is the same as elsewhere (7.1% against 6.7%). The free row
-space around the sinks is the same in both releases (52.1% and 51.2% of the
-row area within 15 um). No message of the tree builder shows the switch, and
-the rule behind it was not isolated: it is on with 60 FIRM spare buffers,
-off with 30, and off with 61 FIRM buffers that drive logic.
-
-The designed tree sets its leaf cell and leaf slew, and does not depend on
-this switch. Built with the settings of section 6.2 on three placements, it
-gave the figures below, on placement estimates at the slow corner.
-
-==============================================  =======  =========  ==========
-Placement                                       Buffers  Skew (ns)  Insertion
-                                                                    (ns)
-==============================================  =======  =========  ==========
-release 1.1, spare buffers FIRM                 1,145    0.242      1.497
-release 1.1, the 60 spare buffers PLACED        1,127    0.200      1.408
-release 1.0                                     1,179    0.251      1.535
-==============================================  =======  =========  ==========
-
-Against the first placement, the buffer count moves by 1.6% and 3.0% and
-the skew by 0.042 and 0.009 ns, within the 5% and 0.05 ns that this release
-allows. The 60 spare buffers stay FIRM in the flow.
+With the flow's stock tree settings, the tree builder made 1,332 core_clk
+buffers on the placement of release 1.0 and 2,011 on that of release 1.1,
+with the same sinks. The cause was the 60 spare buffers of 4 that release
+1.1 added (``spare_NN_09_buf_4``), which are placed FIRM: with them the tree
+builder switched to leaves of 2 and 4 with 4 or 5 loads. The rule behind
+the switch was not isolated. Release 1.2 set the leaf cell and slew and no
+longer depended on it, and the tree of this release is placed by the
+script, so the tree builder's choices no longer enter it. The run record
+"Clock tree of release 1.2" keeps the trials.
 
 7. Routing and finishing
 ========================
