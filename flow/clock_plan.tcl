@@ -102,14 +102,56 @@ foreach key [lsort [dict keys $survey]] {
 }
 
 # ------------------------------------------------------------------------------
-# Clock gates split by region
+# Clock gates split by region and group
 # ------------------------------------------------------------------------------
 # The registers behind each lane's clock gate are spread over the logic region
 # and several lane channels. A gated branch that crosses a bank row must go
-# round it, since Metal4 is blocked over the banks, and the tree's estimates
-# do not see the detour. Each gate therefore gets a copy for every region
-# that holds more than CLOCK_GATE_SPLIT of its registers, with the same
-# inputs, placed among those registers. The other registers stay on the gate.
+# round it, since Metal4 is blocked over the banks, and one that spans the
+# logic region needs more levels than the rest of the tree. Each gate's
+# registers are therefore cut into groups inside one region, of at most
+# CLOCK_GATE_SINKS. The group nearest the gate stays on it and the gate
+# moves to that group's centroid. Every other group gets a copy of the gate
+# with the same inputs, placed at its centroid.
+# Groups are cut by halving the longer side at the median.
+proc split_parts {items parts} {
+  if {$parts <= 1 || [llength $items] <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set first_parts [expr {($parts + 1) / 2}]
+  set first [expr {max(1, $first_parts * [llength $sorted] / $parts)}]
+  return [concat [split_parts [lrange $sorted 0 [expr {$first - 1}]] $first_parts] \
+                 [split_parts [lrange $sorted $first end] [expr {$parts - $first_parts}]]]
+}
+
+proc split_group {items size} {
+  return [split_parts $items [expr {int(ceil(double([llength $items]) / $size))}]]
+}
+
+proc centroid {items} {
+  set sum_x 0
+  set sum_y 0
+  foreach item $items {
+    incr sum_x [lindex $item 0]
+    incr sum_y [lindex $item 1]
+  }
+  return [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]]
+}
+
+# Lockup latches are dont_touch, so they are released while their pin moves.
+proc move_pin {iterm net} {
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $held
+}
+
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -125,19 +167,31 @@ foreach gate [$block getInsts] {
     continue
   }
   set output [$gate findITerm GCLK]
-  set groups [dict create]
+  set regions [dict create]
   foreach iterm [[$output getNet] getITerms] {
     if {[$iterm isInputSignal]} {
-      dict lappend groups [clock_area [$iterm getInst]] $iterm
+      lassign [$iterm getAvgXY] found x y
+      dict lappend regions [clock_area [$iterm getInst]] [list $x $y $iterm]
     }
   }
-  set home [clock_area $gate]
-  foreach region [dict keys $groups] {
-    set loads [dict get $groups $region]
-    if {$region eq $home || [llength $loads] <= $::env(CLOCK_GATE_SPLIT)} {
-      continue
+  lassign [$gate getLocation] gate_x gate_y
+  set groups {}
+  dict for {region items} $regions {
+    foreach group [split_group $items $::env(CLOCK_GATE_SINKS)] {
+      lassign [centroid $group] x y
+      set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+      lappend groups [list $distance $region $group]
     }
-    set name "[$gate getName]_[string map {{ } _} $region]"
+  }
+  set groups [lsort -real -index 0 $groups]
+  lassign [centroid [lindex $groups 0 2]] kept_x kept_y
+  $gate setLocation $kept_x $kept_y
+  set index 0
+  foreach entry [lrange $groups 1 end] {
+    lassign $entry distance region group
+    incr index
+    set loads [lmap item $group {lindex $item 2}]
+    set name "[$gate getName]_[string map {{ } _} $region]_$index"
     set copy [odb::dbInst_create $block [$gate getMaster] $name]
     set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
@@ -160,15 +214,19 @@ foreach gate [$block getInsts] {
     }
 
     # The test enable comes from the held scan_en tree, whose nets are
-    # dont_touch and full at the fanout limit. The copy takes the nearest net
-    # of that tree with room for one more load, which carries the same signal.
+    # dont_touch and mostly full at the fanout limit. The copy takes the
+    # nearest net of that tree with room for one more load, which carries the
+    # same signal. Once every net is full, the nearest net gets a buffer that
+    # takes over two of its loads and also drives the copy.
     set enable [[$gate findITerm SCE] getNet]
     if {[$enable isDoNotTouch]} {
       set prefix [regsub {_[0-9_]+$} [$enable getName] {}]
       set best ""
       set best_distance 1e18
+      set nearest ""
+      set nearest_distance 1e18
       foreach candidate [$block getNets] {
-        if {![string match ${prefix}_* [$candidate getName]] || [llength [$candidate getITerms]] > 8} {
+        if {![string match ${prefix}_* [$candidate getName]]} {
           continue
         }
         set driver [net_driver $candidate]
@@ -177,18 +235,46 @@ foreach gate [$block getInsts] {
         }
         lassign [$driver getAvgXY] found driver_x driver_y
         set distance [expr {abs($driver_x - $copy_x) + abs($driver_y - $copy_y)}]
-        if {$distance < $best_distance} {
+        if {$distance < $nearest_distance} {
+          set nearest $candidate
+          set nearest_distance $distance
+        }
+        if {[llength [$candidate getITerms]] <= 8 && $distance < $best_distance} {
           set best $candidate
           set best_distance $distance
         }
       }
-      if {$best eq ""} {
-        utl::error FLW 712 "No net of the $prefix tree has room for $name"
+      if {$best ne ""} {
+        set enable $best
+        $enable setDoNotTouch 0
+        [$copy findITerm SCE] connect $enable
+        $enable setDoNotTouch 1
+      } elseif {$nearest ne ""} {
+        set driver [[net_driver $nearest] getInst]
+        set buffer [odb::dbInst_create $block [$driver getMaster] ${name}_enable]
+        set enable [odb::dbNet_create $block ${name}_enable]
+        $buffer setLocation $copy_x $copy_y
+        $buffer setPlacementStatus PLACED
+        set moved {}
+        foreach iterm [$nearest getITerms] {
+          if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend moved [list [expr {abs($x - $copy_x) + abs($y - $copy_y)}] $iterm]
+          }
+        }
+        $nearest setDoNotTouch 0
+        foreach entry [lrange [lsort -real -index 0 $moved] 0 1] {
+          move_pin [lindex $entry 1] $enable
+        }
+        [$buffer findITerm A] connect $nearest
+        [$buffer findITerm X] connect $enable
+        [$copy findITerm SCE] connect $enable
+        $nearest setDoNotTouch 1
+        $enable setDoNotTouch 1
+        $buffer setDoNotTouch 1
+      } else {
+        utl::error FLW 712 "No net of the $prefix tree found for $name"
       }
-      set enable $best
-      $enable setDoNotTouch 0
-      [$copy findITerm SCE] connect $enable
-      $enable setDoNotTouch 1
     } else {
       [$copy findITerm SCE] connect $enable
     }
@@ -199,25 +285,240 @@ detailed_placement
 puts "clock gates: $split_gates copies by region"
 
 # ------------------------------------------------------------------------------
-# Leaf slew and clock layers
+# Top of the core_clk tree
 # ------------------------------------------------------------------------------
-# The leaves aim at the planned slew at the slow corner, which lets a leaf
-# buffer drive its full cluster of 8. Clock nets are routed, and so priced
-# in the tree's own estimates, on the upper layers only.
-set_max_transition -clock_path $::env(CTS_LEAF_SLEW) [all_clocks]
-set_routing_layers -clock $::env(CLOCK_MIN_LAYER)-$::env(CLOCK_MAX_LAYER)
+# The registers on the pad net are cut into tap groups of at most
+# CLOCK_TAP_SINKS, each inside one region, by halving the longer side of the
+# group at the median. A tap buffer stands at each group's centroid. The taps,
+# clock gates and test multiplexers of a region are then cut into groups of
+# at most 8, each driven by a region buffer at its centroid, and the root
+# beside the pad drives the region buffers through repeaters at most
+# CLOCK_TRUNK_SPACING apart. The tree builder builds only below the taps,
+# the gates and the multiplexers.
+proc place_buffer {block master name x y input} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm X] connect $output
+  return $output
+}
+
+set pad_pin [[$block findInst u_pad_core_clk] findITerm p2c]
+set pad_net [$pad_pin getNet]
+set registers [dict create]
+set branches [dict create]
+set sram_pins {}
+foreach iterm [$pad_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  lassign [$iterm getAvgXY] found x y
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend sram_pins $iterm
+  } elseif {[regexp {^sg13g2_(slgcp|mux2)} $master]} {
+    dict lappend branches [clock_area $inst] [list $x $y $iterm]
+  } elseif {[[$iterm getMTerm] getName] in {CLK GATE_N}} {
+    dict lappend registers [clock_area $inst] [list $x $y $iterm]
+  } else {
+    utl::error FLW 713 "Unexpected load [$inst getName] ($master) on the core_clk pad net"
+  }
+}
+
+# The pad cell's output is weak: with six buffers of 16 on its net its slew
+# was 0.49 ns and the net took 0.24 ns. It therefore drives only the pad
+# buffer beside it, which drives the root buffers, the SRAM root and the
+# first buffers of the SRAM branches of the farthest banks. All stand at the
+# core edge below the pad.
+lassign [$pad_pin getAvgXY] found pad_x pad_y
+set core [$block getCoreArea]
+set root_y [expr {min($pad_y, [$core yMax] - 10 * $dbu)}]
+set pad_net [place_buffer $block $::env(CLOCK_ROOT_BUFFER) clock_pad $pad_x $root_y $pad_net]
+set sram_root [place_buffer $block $::env(CLOCK_ROOT_BUFFER) clock_sram_root $pad_x $root_y $pad_net]
+foreach iterm $sram_pins {
+  move_pin $iterm $sram_root
+}
+
+# Leaves of up to CLOCK_LEAF_SINKS clock pins, cut from a group of sinks in
+# the same way. A leaf whose pins span more than CLOCK_LEAF_SPAN gets the
+# larger of the two leaf cells.
+proc build_leaves {block input sinks name} {
+  set dbu [$block getDbUnitsPerMicron]
+  set leaf_count 0
+  foreach leaf [split_group $sinks $::env(CLOCK_LEAF_SINKS)] {
+    lassign [centroid $leaf] leaf_x leaf_y
+    set xs [lmap sink $leaf {lindex $sink 0}]
+    set ys [lmap sink $leaf {lindex $sink 1}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set master [lindex $::env(CLOCK_LEAF_BUFFER) [expr {$span > $::env(CLOCK_LEAF_SPAN) * $dbu}]]
+    set leaf_net [place_buffer $block $master ${name}_leaf_$leaf_count $leaf_x $leaf_y $input]
+    incr leaf_count
+    foreach sink $leaf {
+      move_pin [lindex $sink 2] $leaf_net
+    }
+  }
+}
+
+# A tap buffer at the centroid of its group drives its leaves.
+set ::taps 0
+proc build_tap {block input sinks} {
+  lassign [centroid $sinks] x y
+  set tap_net [place_buffer $block $::env(CLOCK_TAP_BUFFER) clock_tap_$::taps $x $y $input]
+  build_leaves $block $tap_net $sinks clock_tap_$::taps
+  incr ::taps
+}
+
+proc sinks_of {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  return $sinks
+}
+
+# Region groups of up to 8 taps
+set region_groups {}
+foreach region [lsort [dict keys $registers]] {
+  set items {}
+  foreach group [split_group [dict get $registers $region] $::env(CLOCK_TAP_SINKS)] {
+    lappend items [list {*}[centroid $group] $group]
+  }
+  foreach group [split_group $items 8] {
+    lappend region_groups [list {*}[centroid $group] $region $group]
+  }
+}
+
+# Each region buffer has a root of its own beside the pad, which drives the
+# trunk wire to it. The roots are shared out among root buffers of up to 8
+# roots each. Repeaters stand only where the trunk is longer than
+# CLOCK_TRUNK_SPACING. A trunk into a lane channel must run down the
+# corridor between the bank column and the free map, because Metal4 is
+# blocked over both, and then east along the channel. Led from the pad, one
+# such trunk went round the free map and came out 1,225 um longer than its
+# estimate, so the root of a channel stands CLOCK_CORRIDOR west of the bank
+# column, above the corridor.
+# The trunk runs through the points to the region buffer, which stands at
+# the last point and is placed by the caller.
+proc place_trunk {block name from_x from_y points input} {
+  set spacing [expr {$::env(CLOCK_TRUNK_SPACING) * [$block getDbUnitsPerMicron]}]
+  set count 0
+  set index 0
+  foreach point $points {
+    lassign $point to_x to_y
+    set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    set legs [expr {max(1, int(ceil(double($length) / $spacing)))}]
+    set placed [expr {$index == [llength $points] - 1 ? $legs - 1 : $legs}]
+    for {set leg 1} {$leg <= $placed} {incr leg} {
+      set x [expr {int($from_x + ($to_x - $from_x) * $leg / double($legs))}]
+      set y [expr {int($from_y + ($to_y - $from_y) * $leg / double($legs))}]
+      set input [place_buffer $block $::env(CLOCK_TRUNK_BUFFER) ${name}_repeater_$count $x $y $input]
+      incr count
+    }
+    set from_x $to_x
+    set from_y $to_y
+    incr index
+  }
+  return $input
+}
+
+set feeds {}
+set pad_buffers 0
+set region_buffers 0
+foreach pad_group [split_group $region_groups 8] {
+  set pad_buffer_net [place_buffer $block $::env(CLOCK_ROOT_BUFFER) clock_root_buffer_$pad_buffers $pad_x $root_y $pad_net]
+  incr pad_buffers
+  foreach region_group $pad_group {
+    lassign $region_group region_x region_y region group
+    set trunk_x $pad_x
+    if {[regexp {^channel ([0-9]+)$} $region -> index]} {
+      set trunk_x [expr {[lindex $::channels $index 0] - $::env(CLOCK_CORRIDOR) * $dbu}]
+    }
+    set input [place_buffer $block $::env(CLOCK_ROOT_BUFFER) clock_root_$region_buffers \
+      $trunk_x $root_y $pad_buffer_net]
+    set input [place_trunk $block clock_region_$region_buffers $trunk_x $root_y \
+      [list [list $region_x $region_y]] $input]
+    set region_net [place_buffer $block $::env(CLOCK_TRUNK_BUFFER) \
+      clock_region_$region_buffers $region_x $region_y $input]
+    lappend feeds [list $region_x $region_y $region $input $region_net]
+    incr region_buffers
+    foreach item $group {
+      build_tap $block $region_net [lindex $item 2]
+    }
+  }
+}
+
+# A clock gate drives one tap of at most CLOCK_TAP_SINKS registers, and is
+# about as slow as a region buffer. It hangs on the trunk of the nearest
+# region buffer of its region. A test multiplexer hangs there too, and
+# drives one buffer beside it. Its registers are cut into taps in the same
+# way, and its taps into pairs, each with a region buffer fed from that
+# buffer, which keeps the bus registers of the west and north ports apart.
+set gates 0
+set test_buffers 0
+foreach region [dict keys $branches] {
+  foreach branch [dict get $branches $region] {
+    lassign $branch x y iterm
+    set inst [$iterm getInst]
+    set best ""
+    set best_distance 1e18
+    foreach feed $feeds {
+      lassign $feed feed_x feed_y feed_region net
+      set distance [expr {abs($feed_x - $x) + abs($feed_y - $y) + ($feed_region eq $region ? 0 : 1e9)}]
+      if {[llength [$net getITerms]] <= 8 && $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 715 "No trunk has room for [[$iterm getInst] getName]"
+    }
+    move_pin $iterm $best
+    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm GCLK] getNet]
+      foreach group [split_group [sinks_of $output] $::env(CLOCK_TAP_SINKS)] {
+        build_tap $block $output $group
+      }
+      incr gates
+    } else {
+      set output [[$inst findITerm X] getNet]
+      set sinks [sinks_of $output]
+      set items {}
+      foreach group [split_group $sinks $::env(CLOCK_TAP_SINKS)] {
+        lappend items [list {*}[centroid $group] $group]
+      }
+      lassign [[$inst findITerm X] getAvgXY] found mux_x mux_y
+      set test_root [place_buffer $block $::env(CLOCK_ROOT_BUFFER) clock_test_root_$test_buffers \
+        $mux_x $mux_y $output]
+      foreach group [split_group $items 2] {
+        set test_net [place_buffer $block $::env(CLOCK_TRUNK_BUFFER) clock_test_$test_buffers \
+          {*}[centroid $group] $test_root]
+        incr test_buffers
+        foreach item $group {
+          build_tap $block $test_net [lindex $item 2]
+        }
+      }
+    }
+  }
+}
+if {$pad_buffers + 1 > 8} {
+  utl::error FLW 714 "The pad buffer drives $pad_buffers root buffers and the SRAM root, more than 8"
+}
+detailed_placement
+puts "core_clk top: $pad_buffers root buffers, $region_buffers roots and region buffers, $::taps taps, $gates gates, $test_buffers region buffers below the test multiplexers"
 
 # ------------------------------------------------------------------------------
-# Tree builder settings
+# Clock layers and the tree builder
 # ------------------------------------------------------------------------------
-set ::env(CTS_ARGS) [list \
-  -root_buf $::env(CTS_ROOT_BUFFER) \
-  -tree_buf $::env(CTS_TREE_BUFFER) \
-  -sink_clustering_buffer $::env(CTS_LEAF_BUFFER) \
-  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-  -apply_ndr $::env(CTS_NDR)]
-if {[info exists ::env(CTS_TOOL_ARGS)]} {
-  lappend ::env(CTS_ARGS) {*}$::env(CTS_TOOL_ARGS)
-}
+# Clock nets are routed, and so priced in the estimates, on the upper layers
+# only. The whole tree stands now, so the tree builder keeps it as it is and
+# only propagates the clocks.
+set_routing_layers -clock $::env(CLOCK_MIN_LAYER)-$::env(CLOCK_MAX_LAYER)
+set ::env(CTS_ARGS) [list -keep_tree -apply_ndr none]

@@ -32,6 +32,18 @@ proc net_driver {net} {
   return ""
 }
 
+# SRAM clock pins do not count, because every one of them moves to a branch
+# of its own.
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "BLOCK"} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 proc pin_arrival {inst pin} {
   return [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]
 }
@@ -85,13 +97,85 @@ set register_mean [mean_arrival $register_pins]
 puts [format "core_clk registers: %d, mean arrival %.3f ns" [llength $register_pins] $register_mean]
 
 # ------------------------------------------------------------------------------
+# Balance of the roots and taps
+# ------------------------------------------------------------------------------
+source $flow_dir/clock_balance.tcl
+balance_clock_tree $block
+
+lassign [core_clock_sinks $root_net] register_pins sram_pins tree_buffers
+set register_mean [mean_arrival $register_pins]
+puts [format "core_clk registers: %d, mean arrival %.3f ns after balance" [llength $register_pins] $register_mean]
+
+# ------------------------------------------------------------------------------
+# Test multiplexers
+# ------------------------------------------------------------------------------
+# In shift and self-test modes the bus and SPI registers take core_clk
+# through the multiplexers, and must arrive with the core_clk registers. The
+# functional timing gives the delay from a multiplexer's input to its
+# registers, so its core_clk input is moved to the net of the tree whose
+# arrival, with that delay, comes nearest the core_clk register mean.
+proc clock_nets {block} {
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clock_(pad|root_buffer_[0-9]+|root_[0-9]+|region_[0-9]+(_repeater_[0-9]+)?)$} [$inst getName]]} {
+      lappend nets [[$inst findITerm X] getNet]
+    }
+  }
+  return $nets
+}
+
+foreach mux [$block getInsts] {
+  if {![string match sg13g2_mux2* [[$mux getMaster] getName]]
+      || [[$mux findITerm A1] getNet] eq "NULL"
+      || [[[$mux findITerm A1] getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  set test_input [$mux findITerm A1]
+  # Registers on the falling edge read half a period late and are left out.
+  set input_arrival [pin_arrival $mux A0]
+  set registers {}
+  foreach iterm [lindex [core_clock_sinks [[$mux findITerm X] getNet]] 0] {
+    if {[pin_arrival [$iterm getInst] [[$iterm getMTerm] getName]] < $input_arrival + 5.0} {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $registers] == 0} {
+    continue
+  }
+  set below [expr {[mean_arrival $registers] - $input_arrival}]
+  set wanted [expr {$register_mean - $below}]
+  set best ""
+  set best_error 1e9
+  foreach net [clock_nets $block] {
+    if {[net_loads $net] >= 8 && $net ne [$test_input getNet]} {
+      continue
+    }
+    set driver [[net_driver $net] getInst]
+    set error [expr {abs([pin_arrival $driver X] - $wanted)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best ne "" && $best ne [$test_input getNet]} {
+    $test_input disconnect
+    $test_input connect $best
+  }
+  estimate_parasitics -placement
+  puts [format "test multiplexer %-36s on %-28s %.3f ns below it, core_clk %.3f ns at its input against %.3f" \
+    [$mux getName] [[$test_input getNet] getName] $below [pin_arrival $mux A1] $wanted]
+}
+
+# ------------------------------------------------------------------------------
 # Early SRAM branch
 # ------------------------------------------------------------------------------
 # Each SRAM gets a branch of its own, with its functional and self-test clock
 # pins on one net. The first buffer of the branch stands beside the driver of
 # the tree net that feeds it, so the tree net only sees one more input pin and
 # the registers below it keep their latency. Repeaters follow at most
-# SRAM_CLOCK_SPACING apart on the way to the SRAM. The branch is tried on a
+# SRAM_CLOCK_SPACING apart, and the last stands at the SRAM, because the two
+# clock pins of a macro load a long last wire into a slew of about 0.8 ns.
+# The branch is tried on a
 # dozen nets of the tree, each with each buffer size of SRAM_CLOCK_BUFFER, and
 # the choice that brings the pins nearest the planned lead, measured against
 # the mean of the registers, is kept.
@@ -101,25 +185,36 @@ set lead_aim $::env(SRAM_CLOCK_LEAD_AIM)
 set spacing [expr {$::env(SRAM_CLOCK_SPACING) * $dbu}]
 set buffer_masters [lmap name $::env(SRAM_CLOCK_BUFFER) {[ord::get_db] findMaster $name}]
 
-# Delay of one branch buffer with its wire, used only to rank the nets before
-# they are tried.
-set stage_delay 0.2
+# Delay of one branch buffer, and of the branch wire per um, used only to
+# rank the nets before they are tried
+set stage_delay 0.15
+set wire_delay 0.00015
 
 proc build_branch {block master name tap pins spacing} {
   lassign [[net_driver $tap] getAvgXY] found from_x from_y
   lassign [[lindex $pins 0] getAvgXY] found to_x to_y
-  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
-  set stages [expr {max(1, int(ceil(double($length) / $spacing)))}]
+  set points [list [list $to_x $to_y]]
+  set positions [list [list $from_x $from_y]]
+  foreach point $points {
+    lassign $point to_x to_y
+    set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    set legs [expr {max(1, int(ceil(double($length) / $spacing)))}]
+    for {set leg 1} {$leg <= $legs} {incr leg} {
+      lappend positions [list [expr {int($from_x + ($to_x - $from_x) * $leg / double($legs))}] \
+                              [expr {int($from_y + ($to_y - $from_y) * $leg / double($legs))}]]
+    }
+    set from_x $to_x
+    set from_y $to_y
+  }
   set cells {}
   set input $tap
-  for {set stage 0} {$stage < $stages} {incr stage} {
+  set stage 0
+  foreach position $positions {
     set buffer [odb::dbInst_create $block $master ${name}_buffer_$stage]
-    set x [expr {int($from_x + ($to_x - $from_x) * $stage / double($stages))}]
-    set y [expr {int($from_y + ($to_y - $from_y) * $stage / double($stages))}]
-    $buffer setLocation $x $y
+    $buffer setLocation {*}$position
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $input
-    if {$stage == $stages - 1} {
+    if {$stage == [llength $positions] - 1} {
       set output [odb::dbNet_create $block $name]
     } else {
       set output [odb::dbNet_create $block ${name}_$stage]
@@ -128,6 +223,7 @@ proc build_branch {block master name tap pins spacing} {
     [$buffer findITerm X] connect $output
     lappend cells $buffer $output
     set input $output
+    incr stage
   }
   foreach iterm $pins {
     $iterm connect $input
@@ -185,7 +281,7 @@ foreach inst [lmap entry [lsort -integer -decreasing -index 0 $order] {lindex $e
     }
     set output [$buffer_inst findITerm X]
     set net [$output getNet]
-    if {[llength [$net getITerms]] > 8} {
+    if {[net_loads $net] >= 8} {
       continue
     }
     lassign [$output getAvgXY] found driver_x driver_y
@@ -194,16 +290,10 @@ foreach inst [lmap entry [lsort -integer -decreasing -index 0 $order] {lindex $e
       continue
     }
     set stages [expr {max(1, int(ceil(double($distance) / $spacing)))}]
-    set promise [expr {$register_mean - [pin_arrival $buffer_inst X] - $stage_delay * $stages}]
+    set promise [expr {$register_mean - [pin_arrival $buffer_inst X]
+                       - $stage_delay * ($stages + 1) - $wire_delay * $distance / $dbu}]
     lappend ranked [list [expr {abs($promise - $lead_aim)}] $net]
   }
-  # The pad's own net has room for more loads and is the earliest of all, so
-  # the SRAMs far from the pad can reach their lead from it.
-  lassign [[net_driver $root_net] getAvgXY] found driver_x driver_y
-  set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
-  set stages [expr {max(1, int(ceil(double($distance) / $spacing)))}]
-  set promise [expr {$register_mean - [pin_arrival [[net_driver $root_net] getInst] p2c] - $stage_delay * $stages}]
-  lappend ranked [list [expr {abs($promise - $lead_aim)}] $root_net]
   set candidates [lmap entry [lrange [lsort -real -index 0 $ranked] 0 11] {lindex $entry 1}]
 
   set name "sram_clock_[llength $leads]"
@@ -279,6 +369,18 @@ foreach inst $tree_buffers {
 # leads read about 0.1 ns short of their routed values, and hold repaired here
 # padded SRAM inputs that meet hold once routed.
 repair_timing_helper -setup
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Power recovery
+# ------------------------------------------------------------------------------
+# Cells on paths with more setup slack than POWER_RECOVERY_MARGIN are made
+# smaller, and buffers that such paths do not need are taken out. The margin
+# covers the slack that routing and extracted wires take later.
+source $flow_dir/power_recovery.tcl
+recover_power $block $::env(POWER_RECOVERY_MARGIN)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -95,28 +95,34 @@ export SCAN_ENABLE_TOP_CELL          = sg13g2_buf_16
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-# The tree is built from the plan in the layout notes, section 6. A buffer of
-# 16 drives the root, repeaters stand at most 1,000 um apart, and buffers of 8
-# or 16 drive the inner levels. Buffers of 2 or 4, sized by their load, drive
-# the leaves, each with at most 8 clock pins (the kit's fanout limit) within
-# 300 um, at a slew of 0.2 ns at the slow corner. Clock nets are routed on
-# Metal4 and Metal5 at double spacing.
+# The tree is placed from the plan in the layout notes, section 6: pad
+# buffers and roots of 16 beside the pad, one trunk to each region buffer of
+# 16, taps of 8 for up to 64 registers, and leaves of 2 (of 4 where their
+# pins span more than 120 um) for up to 8 clock pins, the kit's fanout
+# limit. Lane clock gates are copied for every group of up to 64 of their
+# registers. Clock nets are routed on Metal4 and Metal5 at double spacing.
 export PRE_CTS_TCL                   = $(FLOW_DIR)/clock_plan.tcl
-export CLOCK_GATE_SPLIT              = 16
-export CTS_ROOT_BUFFER               = sg13g2_buf_16
-export CTS_TREE_BUFFER               = sg13g2_buf_8 sg13g2_buf_16
-export CTS_LEAF_BUFFER               = sg13g2_buf_2 sg13g2_buf_4
-export CTS_CLUSTER_SIZE              = 8
-export CTS_CLUSTER_DIAMETER          = 300
-export CTS_BUF_DISTANCE              = 1000
-export CTS_LEAF_SLEW                 = 0.2
-export CTS_NDR                       = none
+export CLOCK_ROOT_BUFFER             = sg13g2_buf_16
+export CLOCK_TRUNK_BUFFER            = sg13g2_buf_16
+export CLOCK_TRUNK_SPACING           = 2500
+export CLOCK_CORRIDOR                = 20
+export CLOCK_TAP_BUFFER              = sg13g2_buf_8
+export CLOCK_TAP_SINKS               = 64
+export CLOCK_LEAF_BUFFER             = sg13g2_buf_2 sg13g2_buf_4
+export CLOCK_LEAF_SINKS              = 8
+export CLOCK_LEAF_SPAN               = 120
+export CLOCK_GATE_SINKS              = 64
 export CLOCK_NET_SPACING             = *2
 export CLOCK_MIN_LAYER               = Metal4
 export CLOCK_MAX_LAYER               = Metal5
 export SKIP_CTS_REPAIR_TIMING        = 1
 export POST_CTS_TCL                  = $(FLOW_DIR)/clock_tree.tcl
 export CONSTRAINTS_SDC               = $(SDC_FILE)
+
+# The balance after the tree makes early region buffers and taps smaller,
+# one size at a time, within this tolerance of the latest branch (ns)
+export CLOCK_BALANCE_CELLS           = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
+export CLOCK_BALANCE_TOLERANCE       = 0.02
 
 # The SRAM clock pins are moved to an early branch after the tree is built,
 # taken from a tree net within reach of the pins (um), with repeaters as on
@@ -125,14 +131,15 @@ export CONSTRAINTS_SDC               = $(SDC_FILE)
 # notes, section 6.5).
 export SRAM_CLOCK_LEAD_MIN           = 0.5
 export SRAM_CLOCK_LEAD_MAX           = 1.0
-export SRAM_CLOCK_LEAD_AIM           = 0.7
-export SRAM_CLOCK_REACH              = 2000
-export SRAM_CLOCK_SPACING            = 1200
+export SRAM_CLOCK_LEAD_AIM           = 0.8
+export SRAM_CLOCK_REACH              = 2500
+export SRAM_CLOCK_SPACING            = 2500
 export SRAM_CLOCK_BUFFER             = sg13g2_buf_16 sg13g2_buf_8
 
 # Hold margin of the repairs at every endpoint (layout notes, section 6.7),
 # carried as hold uncertainty by flow/hold_margin.tcl
 export SETUP_SLACK_MARGIN            = 0.0
+export POWER_RECOVERY_MARGIN         = 0.3
 export HOLD_MARGIN                   = 0.05
 export HOLD_SLACK_MARGIN             = -0.001
 

@@ -18,6 +18,7 @@ if {$mode eq "func"} {
 set_propagated_clock [all_clocks]
 source [file dirname [info script]]/hold_margin.tcl
 set_hold_margin [file dirname [info script]]/../constraints/$mode.sdc
+source [file dirname [info script]]/cut_resistance.tcl
 set block [ord::get_db_block]
 
 set spef_scale [file normalize [file dirname [info script]]/../scripts/spef_scale.py]
@@ -65,6 +66,13 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MA
   -match_cell_footprint
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -match_cell_footprint -verbose
+
+# Power recovery on the extracted wires, in the functional round only, with
+# the setup margin of the repair kept
+if {$mode eq "func"} {
+  source [file dirname [info script]]/power_recovery.tcl
+  recover_power $block $::env(ECO_SETUP_MARGIN) -match_cell_footprint
+}
 detailed_placement
 check_placement -verbose
 

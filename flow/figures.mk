@@ -10,6 +10,7 @@ FIGURES_LOGS     = $(addprefix $(LAYOUT_DIR)/logs/,4_1_cts.log 5_1_grt.log 5_2_r
                      5_4_eco_func.log 5_4_eco_mbist.log 5_4_eco_shift.log)
 FIGURES_LIBS     = $(LIBS_slow_1p08V_125C)
 FIGURES_RULES    = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+FIGURES_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 # The corners and the slow corner's capacitance factor are those of the ECO.
 FIGURES_CORNERS   = $(shell awk '/^export CORNERS/ { for (i = 4; i <= NF; i++) print $$i }' \
@@ -19,7 +20,7 @@ FIGURES_RC_FACTOR = $(shell awk '/^export ECO_RC_SCALE/ { for (i = 4; i < NF; i+
 
 INPUTS_figures   = $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.sdc $(FIGURES_LOGS) \
                    $(FIGURES_LIBS) $(FIGURES_RULES) $(ROUTER_MESSAGES) \
-                   $(PROJECT_DIR)/flow/route_figures.tcl \
+                   $(FIGURES_TECH_LEF) $(PROJECT_DIR)/flow/route_figures.tcl $(PROJECT_DIR)/flow/cut_resistance.tcl \
                    $(addprefix $(PROJECT_DIR)/scripts/,route_figures.py spef_scale.py)
 SECTIONS_figures = Libraries and corners|ECO
 
@@ -37,6 +38,7 @@ $(ROUTE_FIGURES): $(LAYOUT_DIR)/figures.inputs
 	rm -f $@ $(FIGURES_DB_FILE)
 	cd $(LAYOUT_DIR) && FIGURES_DB=$(LAYOUT_DIR)/final.odb FIGURES_SDC=$(LAYOUT_DIR)/final.sdc \
 	  FIGURES_LIBS="$(FIGURES_LIBS)" FIGURES_RULES=$(FIGURES_RULES) FIGURES_RC_FACTOR=$(FIGURES_RC_FACTOR) \
+	  TECH_LEF=$(FIGURES_TECH_LEF) \
 	  FIGURES_SPEF=$(LAYOUT_DIR)/route_figures_slow.spef FIGURES_SPEF_SCALE=$(PROJECT_DIR)/scripts/spef_scale.py \
 	  FIGURES_OUT=$(FIGURES_DB_FILE) \
 	  $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) $(PROJECT_DIR)/flow/route_figures.tcl \

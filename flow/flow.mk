@@ -39,13 +39,15 @@ EXPORT_INPUTS    = $(LAYOUT_DIR)/place.odb \
                    $(addprefix $(PROJECT_DIR)/flow/,export.tcl floorplan_report.tcl)
 LEGALIZE_INPUTS  = $(LAYOUT_DIR)/place.odb $(PROJECT_DIR)/flow/scan_enable.tcl
 CTS_INPUTS       = $(LAYOUT_DIR)/legalized.odb $(LAYOUT_DIR)/legalized.sdc $(FLOW_SDC) \
-                   $(addprefix $(PROJECT_DIR)/flow/,scan_timing.tcl clock_plan.tcl clock_tree.tcl hold_margin.tcl stage_timing.tcl)
+                   $(addprefix $(PROJECT_DIR)/flow/,scan_timing.tcl clock_plan.tcl clock_tree.tcl hold_margin.tcl stage_timing.tcl \
+                     power_recovery.tcl clock_balance.tcl)
 GRT_INPUTS       = $(LAYOUT_DIR)/clock_tree.odb $(LAYOUT_DIR)/clock_tree.sdc \
                    $(addprefix $(PROJECT_DIR)/flow/,scan_timing.tcl global_route.tcl \
                      global_route_timing.tcl stage_timing.tcl)
 DRT_INPUTS       = $(LAYOUT_DIR)/global_route.odb $(LAYOUT_DIR)/global_route.sdc
 ECO_INPUTS       = $(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed.sdc \
-                   $(addprefix $(PROJECT_DIR)/flow/,eco.tcl scan_timing.tcl hold_margin.tcl stage_timing.tcl) \
+                   $(addprefix $(PROJECT_DIR)/flow/,eco.tcl scan_timing.tcl hold_margin.tcl stage_timing.tcl \
+                     cut_resistance.tcl power_recovery.tcl) \
                    $(PROJECT_DIR)/scripts/spef_scale.py \
                    $(addprefix $(PROJECT_DIR)/constraints/,func.sdc mbist.sdc shift.sdc)
 FINISH_INPUTS    = $(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/eco.sdc $(PROJECT_DIR)/flow/ports.tcl

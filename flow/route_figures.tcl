@@ -24,7 +24,7 @@ set kinds {
   macro          {^u_core\.}                               {^RM_IHPSG13_}
   tie            {^u_core\.}                               {^sg13g2_tie(hi|lo)$}
   pad            {^(u_pad_|IO_BOND_|IO_CORNER_|IO_FILL_)}  {^(sg13g2_IOPad|sg13g2_Corner|sg13g2_Filler|bondpad_)}
-  clock          {^(clkbuf_|clkinv_|sram_clock_)}          {^sg13g2_(buf|inv)_}
+  clock          {^(clkbuf_|clkinv_|sram_clock_|clock_)}   {^sg13g2_(buf|inv)_}
   hold           {^hold[0-9]}                              {^sg13g2_(buf|dlygate)}
   setup          {^(rebuffer|remap)[0-9]}                  {^sg13g2_}
   design         {^(fanout|load_slew|max_cap|wire)[0-9]}   {^sg13g2_(buf|inv|dlygate)}
@@ -105,6 +105,7 @@ puts $out "wire antenna_violations [check_antennas]"
 # wires that the last timing repair saw.
 set spef $::env(FIGURES_SPEF)
 set nominal [file rootname $spef]_nominal.spef
+source [file dirname [info script]]/cut_resistance.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FIGURES_RULES)
 write_spef $nominal

@@ -11,12 +11,13 @@ import sys
 # Targets of the clock tree release, against the routing figures report
 CORE_CLOCK_BUFFERS = 1300
 CORE_CLOCK_SKEW_NS = 0.35
-CORE_CLOCK_INSERTION_NS = 1.6
+CORE_CLOCK_INSERTION_NS = 1.45
 SRAM_LEAD_NS = (0.5, 1.0)
 HOLD_BUFFERS = 1800
-# Levels that the balance against core_clk needs in shift mode (layout
-# notes, section 6.6)
-TREE_LEVELS = {"bus_clk": 6, "spi_sck": 6}
+# Buffers and inverters from the pad to a register. The bus and SPI trees
+# have four levels below their multiplexers (layout notes, section 6.6), and
+# the SPI port's falling-edge registers one inverter more.
+TREE_LEVELS = {"core_clk": 7, "bus_clk": 4, "spi_sck": 5}
 
 
 def read_report(path):

@@ -14,7 +14,7 @@ KINDS = [
     ("macro", "SRAM macros", "RM_IHPSG13_* masters"),
     ("tie", "tie cells", "sg13g2_tiehi, sg13g2_tielo"),
     ("pad", "pad ring", "u_pad_*, IO_BOND_*, IO_CORNER_*, IO_FILL_*"),
-    ("clock", "clock tree buffers and inverters", "clkbuf_*, clkinv_*, sram_clock_*"),
+    ("clock", "clock tree buffers and inverters", "clock_*, clkbuf_*, clkinv_*, sram_clock_*"),
     ("hold", "hold buffers", "hold*"),
     ("setup", "setup repair", "rebuffer*, remap*"),
     ("design", "design rule repair", "fanout*, load_slew*, max_cap*, wire*"),

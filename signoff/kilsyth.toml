@@ -268,15 +268,19 @@ corner = "fast_1p32V_m40C"
 # Goals of the clock tree release
 # ----------------------------------------------------------------------------
 
-# Against release 1.1 on the same RTL, floorplan and spare cells: cell area
-# 884,418 um2, workload power 116.4 mW and clock network power 21.9 mW at the
-# fast corner. The clock network goal is 20% below release 1.1's.
+# Against release 1.2 on the same RTL, floorplan and spare cells: cell area
+# 849,286 um2, workload power 112.07 mW and clock network power 17.63 mW at
+# the fast corner, and a worst hold slack of +0.012 ns over every mode and
+# corner.
 [[goal]]
 figure = "cell_area_um2"
-max = 860000
+max = 846000
 [[goal]]
 figure = "power_mw"
 max = 112
 [[goal]]
 figure = "clock_power_mw"
 max = 17.5
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.03
