@@ -341,3 +341,53 @@ the specification (or the reason for none) and the test or run that covers it.
      - minor
      - Comments corrected.
      - none needed
+   * - U1
+     - Clock tree plan of release 1.3: the insertion budget gave the pad net 0.10 ns for up to 8 buffer inputs, while a trial measured 0.24 ns and a slew of 0.49 ns with six. With the pad buffer at 7 roots (0.29 ns) the budget comes to 1.50 to 1.53 ns against the limit of 1.45 ns.
+     - serious
+     - The pad cell now drives one pad buffer only, which drives the root buffers, the SRAM root and the far SRAM branches. Trials measured 1.36 to 1.60 ns routed, so the limit stays open.
+     - route figures of the trials (run record "Clock tree of release 1.3")
+   * - U2
+     - The trunk delay left out the clock gates, multiplexers and SRAM branches that hang on a trunk: two gates 250 um out add about 0.10 ns to the farthest trunk.
+     - serious
+     - The balance measures each region with its trunk loaded. The routed trunk to channel 0 also ran 1,225 um round the free map; its root now stands above the corridor west of the bank column.
+     - trials b22 and b25
+   * - U3
+     - Small clock gates hung below a region buffer arrive about 0.17 ns late, and the balance only slows cells.
+     - serious
+     - Every gate hangs on a trunk, and taps are sized either way.
+     - trial b22 (skew 0.569 ns), b25 (0.386 ns)
+   * - U4
+     - 78 taps do not fit in 14 region groups of 6, and two pad buffers of 8 cannot take 15 to 20 roots.
+     - serious
+     - Region groups hold up to 8 taps (10 groups), fed through two root buffers.
+     - tree stage log of the trials
+   * - U5
+     - The clock power table assumed about 910 leaves where the cut gives about 1,000, which puts the expected sign-off figure at 17.5 to 18.1 mW, and the workload goal was not derived.
+     - serious
+     - Open: leaves are cut into ceil(n/8) parts, and no sign-off power figure of the new tree exists yet.
+     - none yet
+   * - U6
+     - An SRAM lead aim of 0.7 ns pads every bank data input for hold at the slow corner.
+     - minor
+     - Aim raised to 0.8 ns.
+     - hold buffer counts of the trials
+   * - U7
+     - The distances of section 6.1 are short: the farthest registers lie about 2,520 um from the pad.
+     - minor
+     - Not yet corrected in the notes.
+     - --
+   * - U8
+     - A channel trunk may have no room for all the gates of its region.
+     - minor
+     - A gate takes the nearest trunk with room, of another region if its own has none.
+     - tree stage log
+   * - U9
+     - The bus tree gets 8 taps and 4 region buffers, not 6 and 3.
+     - minor
+     - Counts follow the tree stage log (4 region buffers).
+     - tree stage log
+   * - U10
+     - OCV was counted on one path in section 6.8 and on both in 6.10.
+     - minor
+     - Not yet corrected in the notes.
+     - --

@@ -252,7 +252,7 @@ foreach gate [$block getInsts] {
       } elseif {$nearest ne ""} {
         set driver [[net_driver $nearest] getInst]
         set buffer [odb::dbInst_create $block [$driver getMaster] ${name}_enable]
-        set enable [odb::dbNet_create $block ${name}_enable]
+        set enable [odb::dbNet_create $block ${name}_enable_net]
         $buffer setLocation $copy_x $copy_y
         $buffer setPlacementStatus PLACED
         set moved {}
@@ -300,7 +300,7 @@ proc place_buffer {block master name x y input} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_clock]
   $output setSigType CLOCK
   [$buffer findITerm X] connect $output
   return $output

@@ -58,6 +58,9 @@ ct-T         ff5d3cd  final DEF        +0.10    0.0      +0.00    0         0   
 ct-T2        ff5d3cd  final DEF        +0.09    0.0      +0.00    0         0     0.86 cells  clock_tree
 signoff-5    da2b524  sign-off         +0.29    0.0      +0.01    0         0     0.85 cells  fifth_signoff
 release-1.2  d7f6971  release          +0.29    0.0      +0.01    0         0     0.85 cells  release_1_2
+ct3-b22      36de970  final DEF        +0.13    0.0      +0.00    0         0     0.84 cells  clock_tree_1_3
+ct3-b25      36de970  final DEF        --       --       --       0         0     --          clock_tree_1_3
+signoff-6    36de970  sign-off         n/r      n/r      n/r      0         0     --          clock_tree_1_3
 ===========  =======  ===============  =======  =======  =======  ========  ====  ==========  =================
 
 The DRC column of signoff-1 reads n/f because its DRC deck had not finished
@@ -104,3 +107,9 @@ da2b524, and signoff-5 rebuilt the same final DEF from a clean checkout.
 Release-1.2 judged the layout of signoff-5 with the command's release bars,
 in the same clone after pulling commit d7f6971, and failed on the two power
 goals alone, which the release bars do not let stand open.
+
+Ct3-b7 to ct3-b25 are trial layouts of the release 1.3 clock tree from the
+legalized database of release 1.2, run from working copies of the flow
+that led to commit 36de970 (run record clock_tree_1_3, which lists them
+all). Ct3-b25 is the flow of that commit. Signoff-6 failed because its
+routed netlist could not be read (n/r: not read), as the record says.
