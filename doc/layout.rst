@@ -546,9 +546,9 @@ tap             ``sg13g2_buf_8``,      about    up to 8 leaves, at the centroid 
                 sized down by the      130      64 registers
                 balance
 leaf            ``sg13g2_buf_2``, or   about    up to 8 clock pins
-                ``sg13g2_buf_4`` where 910
-                its pins span more
-                than 120 um
+                ``sg13g2_buf_4``       910
+                where its pins span
+                more than 120 um
 ==============  =====================  =======  ===========================================
 
 The groups are cut geometrically. The registers of each region (each lane
