@@ -128,7 +128,7 @@ export CLOCK_BALANCE_TOLERANCE       = 0.02
 # taken from a tree net within reach of the pins (um), with repeaters as on
 # the trunk. The aim is read on placement estimates, and the routed leads
 # come out 0.1 to 0.25 ns larger, the more so the longer the branch (layout
-# notes, section 6.5).
+# notes, section 6.10).
 export SRAM_CLOCK_LEAD_MIN           = 0.5
 export SRAM_CLOCK_LEAD_MAX           = 1.0
 export SRAM_CLOCK_LEAD_AIM           = 0.8
@@ -136,7 +136,7 @@ export SRAM_CLOCK_REACH              = 2500
 export SRAM_CLOCK_SPACING            = 2500
 export SRAM_CLOCK_BUFFER             = sg13g2_buf_16 sg13g2_buf_8
 
-# Hold margin of the repairs at every endpoint (layout notes, section 6.7),
+# Hold margin of the repairs at every endpoint (layout notes, section 6.11),
 # carried as hold uncertainty by flow/hold_margin.tcl
 export SETUP_SLACK_MARGIN            = 0.0
 export POWER_RECOVERY_MARGIN         = 0.3
@@ -184,6 +184,11 @@ export ECO_RC_SCALE                  = slow 1.12 fast 0.88
 # Even so, the ECO's own extraction read one such path 61 ps better than
 # sign-off did, so setup is repaired to 0.1 ns in the ECO.
 export ECO_SETUP_MARGIN              = 0.1
+
+# Sign-off limits clock slew to 0.15 ns at the typical corner, which the
+# flow does not time. A leaf at 0.248 ns on the slow corner read 0.156 ns
+# there, so leaves slower than 0.21 ns at the slow corner are upsized.
+export ECO_CLOCK_SLEW                = 0.21
 
 # ------------------------------------------------------------------------------
 # Finishing
