@@ -113,11 +113,13 @@ puts [format "core_clk registers: %d, mean arrival %.3f ns after balance" [lleng
 # through the multiplexers, and must arrive with the core_clk registers. The
 # functional timing gives the delay from a multiplexer's input to its
 # registers, so its core_clk input is moved to the net of the tree whose
-# arrival, with that delay, comes nearest the core_clk register mean.
+# arrival, with that delay, comes nearest the core_clk register mean. Only
+# the pad buffer and root buffer nets are taken, because a load on a trunk
+# or region net after the balance makes that one region late.
 proc clock_nets {block} {
   set nets {}
   foreach inst [$block getInsts] {
-    if {[regexp {^clock_(pad|root_buffer_[0-9]+|root_[0-9]+|region_[0-9]+(_repeater_[0-9]+)?)$} [$inst getName]]} {
+    if {[regexp {^clock_(pad|root_buffer_[0-9]+)$} [$inst getName]]} {
       lappend nets [[$inst findITerm X] getNet]
     }
   }
