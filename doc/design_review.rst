@@ -344,8 +344,8 @@ the specification (or the reason for none) and the test or run that covers it.
    * - U1
      - Clock tree plan of release 1.3: the insertion budget gave the pad net 0.10 ns for up to 8 buffer inputs, while a trial measured 0.24 ns and a slew of 0.49 ns with six. With the pad buffer at 7 roots (0.29 ns) the budget comes to 1.50 to 1.53 ns against the limit of 1.45 ns.
      - serious
-     - The pad cell now drives one pad buffer only, which drives the root buffers, the SRAM root and the far SRAM branches. Trials measured 1.36 to 1.60 ns routed, so the limit stays open.
-     - route figures of the trials (run record "Clock tree of release 1.3")
+     - The pad cell now drives one pad buffer only, which drives the root buffers, the SRAM root and the far SRAM branches. Trials measured 1.36 to 1.60 ns routed and signoff-8 1.500 ns, so the limit stays open in ``signoff/pending``.
+     - route figures of the trials and of signoff-8 (run record "Clock tree of release 1.3")
    * - U2
      - The trunk delay left out the clock gates, multiplexers and SRAM branches that hang on a trunk: two gates 250 um out add about 0.10 ns to the farthest trunk.
      - serious
@@ -364,8 +364,8 @@ the specification (or the reason for none) and the test or run that covers it.
    * - U5
      - The clock power table assumed about 910 leaves where the cut gives about 1,000, which puts the expected sign-off figure at 17.5 to 18.1 mW, and the workload goal was not derived.
      - serious
-     - Open: leaves are cut into ceil(n/8) parts, and no sign-off power figure of the new tree exists yet.
-     - none yet
+     - The leaves are cut into ceil(n/8) parts (961 leaves). The notes now derive the workload power (about 111.4 mW) and give the measured power by level (section 6.9). Signoff-8 measured 16.68 mW of clock network power and 111.07 mW in all, within both goals.
+     - sign-off goals of signoff-8
    * - U6
      - An SRAM lead aim of 0.7 ns pads every bank data input for hold at the slow corner.
      - minor
@@ -374,8 +374,8 @@ the specification (or the reason for none) and the test or run that covers it.
    * - U7
      - The distances of section 6.1 are short: the farthest registers lie about 2,520 um from the pad.
      - minor
-     - Not yet corrected in the notes.
-     - --
+     - Section 6.1 now gives 2,386 um to the farthest clock pin, at the east end of lane channel 0, and 2,343 um in the south-west of the logic region, measured on the placement of this release.
+     - placement of signoff-8
    * - U8
      - A channel trunk may have no room for all the gates of its region.
      - minor
@@ -389,5 +389,5 @@ the specification (or the reason for none) and the test or run that covers it.
    * - U10
      - OCV was counted on one path in section 6.8 and on both in 6.10.
      - minor
-     - Not yet corrected in the notes.
-     - --
+     - Section 6.8 now counts the launch and the capture branch, as section 6.10 does.
+     - none needed

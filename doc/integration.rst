@@ -102,9 +102,9 @@ Supply     Pads  Nominal  Range            Feeds
 
 All 16 supply pads must be bonded. The core grid is fed through a core ring
 from one VDD and one VSS pad on every side, and the static drop was computed
-with those eight pads as its only sources. In signoff-5 it was 1.22% on VDD
-and 1.04% on VSS at the fast corner, against 3% for each rail, and the drop
-of the package and board comes on top of it. Sign-off gave 112.1 mW at the
+with those eight pads as its only sources. In signoff-8 it was 1.61% on VDD
+and 1.07% on VSS at the fast corner, against 3% for each rail, and the drop
+of the package and board comes on top of it. Sign-off gave 111.1 mW at the
 fast corner for the testbench's workload run, and no separate figure for
 IOVDD.
 
@@ -144,10 +144,10 @@ uncertainty, which must cover the jitter of the clock source. The duty cycle
 of ``spi_sck`` matters, because ``spi_miso`` leaves on its falling edge.
 
 The port budgets of section 4 are taken at the pins, so the clock trees
-inside the chip are part of the chip's own timing. In signoff-5 the mean
+inside the chip are part of the chip's own timing. In signoff-8 the mean
 clock arrival at the registers of each clock, from its pin at the slow
-corner, was 1.96 ns for ``core_clk``, 1.51 ns for ``bus_clk`` and 1.48 ns
-for ``spi_sck`` (release 1.1: 2.19, 1.72 and 1.54 ns), and the
+corner, was 1.80 ns for ``core_clk``, 1.36 ns for ``bus_clk`` and 1.32 ns
+for ``spi_sck`` (release 1.2: 1.96, 1.51 and 1.48 ns), and the
 hand-off Liberty views carry these trees in their pin timing.
 
 3.2 Reset
@@ -245,7 +245,7 @@ interface specification, section 3.3.
 --------
 
 In scan mode every register except the first stages of the synchronizers is
-in one of eight chains, 918 or 919 registers long in the layout of signoff-5,
+in one of eight chains, 918 or 919 registers long in the layout of signoff-8,
 with two lockup latches. Chain i enters at ``cmd_data[i]`` and leaves at
 ``res_data[i]``, and the layout flow writes the lengths and order of the
 chains to ``scan_chains.txt`` in its build folder. The tester conditions are
@@ -537,8 +537,8 @@ every mismatch, decodes each read from the driven ``spi_sck`` and
 generates the pattern and runs the three replays below, and
 ``make pattern-rtl`` replays the pattern on the RTL.
 
-The results on the routed netlist of signoff-5 (commit da2b524), and on
-its RTL, are listed below.
+The results on the routed netlist of signoff-8 (commit 0c33640), and on
+the same RTL in signoff-5, are listed below.
 
 =========================  ==================================  =====================================
 Replay                     Must                                Result

@@ -520,33 +520,36 @@ synthesis and 2,160 behind the eight lane clock gates. About 61% stand in
 the logic region west of the bank column, 30% in the four lane channels and
 the rest along the north edge of the logic region. The core_clk pad stands
 on the north edge at x = 1,288 um, above the east end of the logic region.
-The farthest registers, in the south-west of the logic region, lie about
-2,100 um of Manhattan distance from it, and the east ends of channels 0 and
-1 about 2,200 um once the trunk goes round the bank column (section 6.3).
+On the placement of this release the farthest clock pins lie 2,386 um of
+Manhattan distance from the pad, at the east end of lane channel 0, and
+2,343 um in the south-west of the logic region (a spare register there). A
+trunk into channel 0 or 1 is longer again, because it runs down the corridor
+west of the bank column (section 6.3).
 
 6.2 Structure
 -------------
 
-Every register is reached through five levels of buffers, each level with a
-fanout of at most 8, which is the kit's fanout limit. The levels are listed
-below from the pad down, with the cell of each and its planned count.
+Every register on the pad net is reached through six levels of buffers,
+each with a fanout of at most 8, which is the kit's fanout limit. The levels
+are listed below from the pad down, with the cell of each and its count on
+the current netlist.
 
 ==============  =====================  =======  ===========================================
 Level           Cell                   Count    Drives
 ==============  =====================  =======  ===========================================
-pad buffer      ``sg13g2_buf_16``      2        up to 8 roots, beside the pad
-root            ``sg13g2_buf_16``      14       the trunk to one region buffer, from
-                                                beside the pad; the trunk also carries the
-                                                clock gates and test multiplexers near
-                                                the region buffer
-region buffer   ``sg13g2_buf_16``,     14       up to 6 taps at their centroid, and the
-                sized down by the               small clock gates near it
-                balance
-tap             ``sg13g2_buf_8``,      about    up to 8 leaves, at the centroid of up to
-                sized down by the      130      64 registers
-                balance
-leaf            ``sg13g2_buf_2``, or   about    up to 8 clock pins
-                ``sg13g2_buf_4``       910
+pad buffer      ``sg13g2_buf_16``      1        the root buffers, the SRAM root and the
+                                                first buffers of the farthest SRAM
+                                                branches, beside the pad
+root buffer     ``sg13g2_buf_16``      2        up to 8 roots, and the core_clk inputs of
+                                                the test multiplexers
+root            ``sg13g2_buf_16``,     10       the trunk to one region buffer, from
+                sized down by the               beside the pad, and the clock gates
+                balance                         of that region near the trunk
+region buffer   ``sg13g2_buf_16``      10       up to 8 taps, at their centroid
+tap             ``sg13g2_buf_8``,      133      up to 8 leaves, at the centroid of up to
+                sized by the balance            64 registers
+leaf            ``sg13g2_buf_2``, or   961      up to 8 clock pins
+                ``sg13g2_buf_4``
                 where its pins span
                 more than 120 um
 ==============  =====================  =======  ===========================================
@@ -556,17 +559,15 @@ channel, and the logic region) are halved along the longer side of their
 bounding box at the median, again and again, until each group holds at most
 64, and each such group becomes a tap. Its registers are halved in the same
 way into leaves of at most 8, and the taps of a region into groups of at
-most 6 that each get a region buffer, which leaves two places on each region
-buffer for small clock gates. The 4,801 registers on the pad net give 78
-taps in 14 region groups. A group of 64 registers spans about 150 by 150 um
-in the logic region and 400 by 80 um in a channel, so a leaf's pins lie
-within about 40 um and a tap's leaves within about 200 um.
+most 8 that each get a region buffer. The 4,801 registers on the pad net
+give 78 taps in 10 region groups. A group of 64 registers spans about 150
+by 150 um in the logic region and 400 by 80 um in a channel, so a leaf's
+pins lie within about 40 um and a tap's leaves within about 200 um.
 
-A path from the pad to a register passes the pad buffer, the root, the
-region buffer, the tap and the leaf, five buffers. A path through a clock
-gate passes four, or five for a small gate, because the gate takes the place
-of the region buffer or of the tap. The release 1.2 tree had 9 on its
-longest path.
+A path from the pad to a register passes the pad buffer, a root buffer, the
+root, the region buffer, the tap and the leaf, six buffers. A path through a
+lane clock gate passes five and the gate, which takes the place of the
+region buffer. The release 1.2 tree had 9 on its longest path.
 
 The trees below the two test multiplexers are built in the same way
 (section 6.6). The tree builder is given no net to build, because every
@@ -577,26 +578,27 @@ flow's tree stage keeps the trees and propagates the clocks.
 ----------------------------
 
 The pad cell's output is weak. With six buffers of 16 on its net, its slew
-was 0.49 ns and the net took 0.24 ns to the buffers, so it drives at most 8
-loads: two pad buffers, the SRAM root and the first buffers of the SRAM
-branches of the farthest banks (section 6.10). All stand on the rows nearest
-the pad.
+was 0.49 ns and the net took 0.24 ns to the buffers, so it drives only the
+pad buffer, which stands on the row nearest the pad.
 
-Each region buffer has a root of its own beside the pad, which drives the
-trunk wire to it. A trunk of Metal4 and Metal5 driven by a buffer of 16
-takes
+Each region buffer has a root of its own, which drives the trunk wire to it.
+A trunk of Metal4 and Metal5 driven by a buffer of 16 takes
 
     t(L) = 0.127 + 0.27 kOhm x (0.13 fF/um x L + 16 fF) + 0.38 x r x c x L^2
 
 which is 0.34 ns for 2,100 um and 0.16 ns for 600 um, with a slew of about
 0.35 ns at the far end. A repeater halfway would save nothing, since its
 own 0.13 ns is more than the 0.07 ns of wire delay that it takes off, so
-repeaters stand only where a trunk is longer than 2,500 um, which no trunk
-of this floorplan needs. A trunk into a lane channel runs down west of the
-bank column and then east along the channel, since the banks block Metal1
-to Metal4 and Metal5 runs east to west. Because the pad stands west of the
-column, that path is as long as the straight estimate that the tree stage
-uses.
+repeaters stand only where a trunk is longer than 2,500 um
+(``CLOCK_TRUNK_SPACING``), which no trunk of this floorplan needs.
+
+A trunk into a lane channel must run down the corridor between the bank
+column and the free map, because Metal4 is blocked over both, and then east
+along the channel. Led from beside the pad, one such trunk went round the
+free map and came out 1,225 um longer than its estimate (trial b22 of the
+run record "Clock tree of release 1.3"), so the root of each channel stands
+20 um (``CLOCK_CORRIDOR``) west of the bank column, above the corridor. The
+other roots stand beside the pad.
 
 Clock nets are routed on Metal4 (vertical) and Metal5 (horizontal) only, at
 double spacing (``CLOCK_NET_SPACING``, a non-default rule assigned after the
@@ -626,10 +628,7 @@ A gate drives one tap, which drives the leaves of its group. The gate,
 ``sg13g2_slgcp_1``, takes about 0.2 ns at the slow corner with that load,
 about as long as a region buffer with its taps, so each gate hangs on the
 trunk of the nearest region buffer of its own region, in place of a region
-buffer. A gate of 32 registers or fewer drives one or two leaves through
-its tap and is faster by about a region buffer's delay, so it hangs on the
-nearest region buffer itself where that has room. A trunk carries its
-region buffer and up to 7 gates and multiplexers.
+buffer. A trunk carries its region buffer and up to 7 gates.
 
 6.5 Taps and leaves
 -------------------
@@ -662,40 +661,46 @@ the north of the logic region, so it gets three region buffers, and the SPI
 tree one. Below its multiplexer each tree thus has four levels, which is the
 figure that the clock target check holds them to.
 
-The core_clk input of each multiplexer is placed after the balance (section
-6.7). The functional timing gives the delay from the multiplexer's input to
-its registers (about 1.0 ns for the bus tree). The core_clk input is
-moved to the net of the top of the tree (a pad buffer, root, trunk or region
-net with room for a load) whose arrival with that delay comes nearest the
-mean of the core_clk registers. In shift and self-test modes the bus and
-SPI registers then arrive with the core_clk registers to within the spread
-of the trunk arrivals, about 0.1 ns. Scan chains change domain only through
-a lockup latch, which holds the data for half a cycle, so hold along the
-chains does not depend on this balance.
+The core_clk input of each multiplexer is placed once the balance of
+section 6.7 has run. The functional timing gives the delay from the
+multiplexer's input to its registers (about 1.0 ns for the bus tree). The core_clk input is moved
+to the pad buffer or root buffer net whose arrival with that delay comes
+nearest the mean of the core_clk registers. A trunk or region net is not
+taken, because a load added there after the balance makes that one region
+late. On the placement of release 1.0 the SPI multiplexer went onto one
+trunk when trunks were allowed, and that region's taps came out 0.126 ns
+later than the balance had fitted them, against about 0.06 ns for the other
+regions. In shift and self-test modes the bus and SPI registers arrive with
+the core_clk registers to within about 0.1 ns on this placement. Scan
+chains change domain only through a lockup latch, which holds the data for
+half a cycle, so hold along the chains does not depend on this balance.
 
 6.7 Balance
 -----------
 
 The trunks differ in length by up to 1,500 um, so the near regions arrive
 up to 0.2 ns before the far ones, and the taps of one region differ by their
-distance from the region buffer. ``flow/clock_tree.tcl`` balances both after
-the tree builder has run, on placement estimates at the slow corner:
+distance from the region buffer. ``flow/clock_balance.tcl`` balances both
+after the tree builder has run, on placement estimates at the slow corner:
 
-1. The latest branch is the latest mean arrival of the registers below any
-   region buffer or any clock gate on a trunk. The multiplexers are left
-   out, because their registers carry the other clocks in functional mode.
-2. Each region buffer whose registers arrive earlier than that by more than
-   0.02 ns is made smaller, one size of ``CLOCK_BALANCE_CELLS`` (buffers of
-   16, 8, 4 and 2) at a time, as long as its mean does not pass the latest
-   by more than 0.02 ns.
-3. Each tap below a region buffer or a gate is then made smaller in the same
-   way.
+1. Every root is set to a buffer of 16, and the target is the latest mean
+   arrival of the registers below any root. The multiplexers are left out,
+   because their registers carry the other clocks in functional mode.
+2. The root of each earlier region is made smaller, one size of
+   ``CLOCK_BALANCE_CELLS`` (buffers of 16, 8, 4 and 2) at a time, as long
+   as its region's mean does not pass the target by more than 0.02 ns. The
+   region buffer itself stays a buffer of 16, so its taps keep a sharp
+   edge.
+3. Each tap below a region buffer or a gate is then given the size among
+   the same cells that brings the mean of its registers nearest the target.
+   A tap may end larger or smaller than the plan's buffer of 8.
 
-A step down from a buffer of 16 to 8 adds about 0.05 ns to a region buffer
-with 8 taps, and from 8 to 4 about 0.1 ns, so the balance covers up to about
-0.3 ns at the region level and 0.15 ns at the tap level. It raises the mean
-arrival of the registers by about 0.15 ns on the current placement, and the
-smaller cells also lower the clock network's power.
+The balance raises the mean arrival of the registers from 1.679 to 1.787 ns
+on the current placement, and the SRAM branches and the multiplexers, added
+after it, to 1.858 ns (placement estimates, tree stage log). Its fit holds on placement estimates only. Once
+routed, the trunks of the far regions take 0.1 to 0.3 ns more than
+estimated, so the routed skew (0.386 ns) is larger than the 0.26 ns that
+the tree stage reads (section 6.12).
 
 6.8 Insertion delay, skew and OCV
 ---------------------------------
@@ -708,8 +713,8 @@ planned mean.
 =============================================  ==========
 Part                                           Delay (ns)
 =============================================  ==========
-pad net, up to 8 buffer inputs                 0.10
-pad buffer with 5 roots                        0.15
+pad net and pad buffer                         0.15
+root buffer with up to 8 roots                 0.15
 root with its trunk of 2,100 um                0.35
 region buffer with 8 taps                      0.22
 tap with 8 leaves                              0.18
@@ -717,21 +722,23 @@ leaf with its 8 clock pins                     0.22
 wire from the leaves to the pins               0.03
 =============================================  ==========
 
-The sum is 1.25 ns, against 1.45 ns as the limit of this release. The skew
+The sum is 1.30 ns, against 1.45 ns as the limit of this release. The skew
 budget at the slow corner with extracted wires is 0.35 ns. The balance
 leaves the region and tap means within 0.02 ns of the latest on placement
 estimates, and a leaf's pins spread by about 0.03 ns. Routing adds the
-difference between the estimated and the routed trunk, up to about 0.1 ns
-for the long trunks, and the early SRAM branches load the pad net and some
-trunks after the balance, about 0.05 ns. About 0.2 ns of skew is planned.
+difference between the estimated and the routed trunk, planned at up to
+about 0.1 ns for the long trunks, and the early SRAM branches load the top
+of the tree after the balance, about 0.05 ns. About 0.2 ns of skew was
+planned. Section 6.12 gives the measured figures, which exceed both plans.
 
-Each nanosecond of tree below the common point of two registers costs about
-50 ps of their slack under 5% OCV. Two registers in one region share the
-tree down to their region buffer or tap, so their paths have about 0.4 to
-0.6 ns of tree below the common point, against about 0.9 ns in release 1.2,
-and OCV costs them about 0.02 to 0.03 ns of setup and hold instead of 0.05.
-Paths between regions share only the pad buffer and keep about the release
-1.2 figure.
+Under 5% OCV, every nanosecond of clock path below the common point of two
+registers costs about 50 ps of their slack, on the launch and the capture
+branch alike. Two registers in one region share the tree down to their
+region buffer or tap, so each branch has about 0.4 to 0.6 ns below the
+common point, and OCV costs them about 0.04 to 0.06 ns of setup and hold,
+against about 0.09 ns for the 0.9 ns branches of release 1.2. Paths between
+regions share only the pad buffer and a root buffer, and keep about the
+release 1.2 figure. Section 6.10 counts the SRAM inputs in the same way.
 
 6.9 Clock network power
 -----------------------
@@ -757,7 +764,35 @@ total                                       15.63
 The leaves take two thirds of it, because they switch the register clock
 pins. The same estimate gives 16.23 mW for the tree of release 1.2, whose
 sign-off figure was 17.63 mW. Scaled alike, the plan expects about 17.0 mW
-at sign-off, against 17.5 mW as the goal. The tree of release 1.2 drove its
+at sign-off, against 17.5 mW as the goal. The workload power is then
+expected at about 111.4 mW, release 1.2's 112.07 mW less the 0.6 mW that the
+tree saves, before any power recovery, against 112 mW as the goal.
+
+The power of each cell in the sign-off run of signoff-8, at the fast corner
+with the workload's activity, gives the measured figures below, grouped by
+the same levels. The cell counts are those of the built tree.
+
+=================================  =======  ==========
+Level                              Cells    Power (mW)
+=================================  =======  ==========
+clock pads                         3        0.02
+pad buffer, root buffers, SRAM     4        0.20
+root
+roots                              10       0.69
+region buffers                     10       0.63
+taps                               133      2.94
+leaves and their clock pins        961      10.89
+clock gates                        48       0.34
+bus and SPI tree buffers           6        0.07
+SRAM branches                      20       0.91
+total                                       16.70
+=================================  =======  ==========
+
+The taps take 0.78 mW more than planned and the leaves 0.51 mW more. After
+the balance the taps are 58 buffers of 8, as planned, 18 of 16, 41 of 4 and
+16 of 2, and the leaves 828 buffers of 2, 130 of 4 and 3 of 8. The plan's
+figures rest on placement estimates of the wires, and the difference was
+not broken down further. The total stays under the goal of 17.5 mW. The tree of release 1.2 drove its
 leaves through four more levels of inner buffers (4.74 mW by the same
 estimate, against 3.85 mW for the pad buffers, roots, region buffers and
 taps here), and it had to use leaves of 4 where the shorter insertion delay
@@ -775,19 +810,23 @@ that feeds it, so that net sees only one more input, further buffers stand
 where the branch is longer than 2,500 um, and the last stands at the SRAM.
 The SRAM clock pins allow a slew of 0.595 ns at the slow corner, which a
 last wire of about 900 um from a buffer of 16 already passed in a trial
-(0.83 ns). The branch is tried on the pad net while it has room, on the
-SRAM root and on the nets of the top of the tree whose arrival promises the
-lead best, each with a first buffer of 16 and of 8, and the choice whose
-lead comes nearest 0.7 ns on placement estimates is kept. The SRAMs
-farthest from the pad choose first.
+(0.83 ns). The nets of the tree are ranked by the lead that their arrival
+and distance promise, with 0.15 ns for each buffer and 0.15 ns for each
+millimetre of wire. The branch is tried on the best dozen, each with a first
+buffer of 16 and of 8, and the choice whose lead comes nearest 0.8 ns
+(``SRAM_CLOCK_LEAD_AIM``) on placement estimates is kept. The SRAMs farthest
+from the pad choose first.
 
 The farthest banks, in channels 0 and 1, lie about 2,000 um of routed wire
-from the pad. Their branch takes about 0.6 ns from the pad net, so with the
-register insertion delay of 1.25 ns their lead is about 0.6 to 0.65 ns,
-which is why they start from the pad net itself. At the slow corner an SRAM
-data input with ordinary slews needs 1.01 ns of hold, and its register's
-clock-to-output and wire give about 0.41 ns, so with the hold uncertainty and
-OCV its hold slack is about the lead less 0.74 ns, and the inputs of banks
+from the pad. On the current placement the four banks of channels 0 and 1
+and the free map take their branches from the pad buffer's net, with leads
+of 0.61 to 0.76 ns on placement estimates. Routed, the lane 1 bank's lead
+fell to 0.362 ns, the other nine SRAMs' stayed between 0.661 and 0.902 ns
+(section 6.12).
+
+At the slow corner an SRAM data input with ordinary slews needs 1.01 ns of
+hold, and its register's clock-to-output and wire give about 0.41 ns, so
+with the hold uncertainty and OCV its hold slack is about the lead less 0.74 ns, and the inputs of banks
 with a lead under about 0.75 ns need hold buffers. At the fast corner the
 tree is about half as fast, so the lead is about 0.35 ns, and the same input
 meets hold by about 0.1 ns. Hit-list port B is clocked from the bus tree
@@ -821,20 +860,31 @@ values), and read setup at the slow corner about 0.05 ns better than it is.
 -------------------------
 
 The planned figures of this section are set against those of the routed
-layout in the table below, once the layout of this release is built.
+layout of signoff-8 in the table below. The tree figures are the route
+figures at the slow corner with extracted wires and the LEF's via
+resistance, and the power is sign-off's at the fast corner.
 
-==========================================  ===================
-Figure                                      Planned
-==========================================  ===================
-core_clk buffers, SRAM branch included      about 1,100
-buffers from the pad to a register          5
-mean insertion, pad output to registers     about 1.25 ns
-skew at the registers                       about 0.2 ns
-SRAM lead                                   0.5 to 1.0 ns
-bus_clk and spi_sck levels below the        4
-multiplexer
-clock gate copies                           40
-==========================================  ===================
+==========================================  ==============  ==============
+Figure                                      Planned         Signoff-8
+==========================================  ==============  ==============
+core_clk buffers, SRAM branch included      about 1,100     1,075
+buffers from the pad to a register          6               6
+mean insertion, pad output to registers     about 1.30 ns   1.500 ns
+skew at the registers                       about 0.2 ns    0.323 ns
+SRAM lead                                   0.5 to 1.0 ns   0.359 to
+                                                            0.902 ns
+bus_clk and spi_sck levels                  4 and 5         4 and 5
+clock gate copies                           40              40
+clock network power                         about 17.0 mW   16.68 mW
+==========================================  ==============  ==============
+
+The insertion delay is 0.2 ns over the plan, and the SRAM lead of the lane
+1 bank under it. The placement estimates that the balance and the SRAM
+branches are fitted to read the routed trunks 0.1 to 0.3 ns short, the more
+so for the long trunks into the lane channels, and the lane 1 bank's branch
+slipped by 0.31 ns at routing. Trials that balanced again on the global
+routes lengthened the insertion instead (run record "Clock tree of release
+1.3"), so these two targets of the clock target check stay open.
 
 6.13 Growth of the stock tree
 -----------------------------
@@ -885,13 +935,17 @@ rule M1.b next to Metal1 wires.
 -------
 
 ``flow/eco.tcl`` extracts the routed database, reports setup and hold at both
-corners, and repairs what the extracted wires show. It takes out the filler
-cells, repairs slew and load with a margin of 15% and then setup and hold,
+corners, and repairs what the extracted wires show. In the functional round
+it first makes every buffer that drives register clock pins slower than
+0.21 ns at the slow corner one size larger, because sign-off limits clock
+slew to 0.15 ns at the typical corner, which the flow does not time, and
+after the repair it recovers power with the round's setup margin kept. It
+takes out the filler cells, repairs slew and load with a margin of 15% and then setup and hold,
 legalizes, strips the wires of every net whose pins were added, moved or
 removed, and routes those nets again before the filler cells go back. The
 margin covers sign-off's slow corner, which extracts with the maximum wire
 capacitance, about 11% above the flow's nominal rules. Hold is repaired to
-the margin of section 6.8. The ECO runs once for each mode below, each round
+the margin of section 6.11. The ECO runs once for each mode below, each round
 on the result of the one before.
 
 ======  ==========================  ===========================================
@@ -1000,52 +1054,49 @@ grid step, and each tile array is moved down onto the grid afterwards.
 8. Results at routing
 =====================
 
-The figures below are those of the signoff-5 build, made from a clean
-checkout of commit da2b524, as ``make route-figures`` gives them. Its final
-DEF is the same file as that of trial ct-S2 (run record "Clock tree of
-release 1.2"). Timing in the flow is taken with the functional constraints,
-with placement estimates at the tree, route estimates at global routing and
-extracted wires from detailed routing on, and with the hold margin of
-section 6.8 as extra uncertainty, so a hold figure of zero in the flow
+The figures below are those of the signoff-8 build, made from a clean
+checkout of commit 0c33640, as ``make route-figures`` gives them. Timing in
+the flow is taken with the functional constraints, with placement estimates
+at the tree, route estimates at global routing and extracted wires with the
+LEF's via resistance from detailed routing on, and with the hold margin of
+section 6.11 as extra uncertainty, so a hold figure of zero in the flow
 stands for about +0.05 ns at sign-off.
 
 The final database holds the cells below, told apart by their instance
-names. The release 1.1 figures (signoff-4 build) are given beside them.
+names. The release 1.2 figures (signoff-5 build) are given beside them.
 
 ======================================  =========  =========  ==============================
 Kind                                    Cells      Release    Note
-                                                   1.1
+                                                   1.2
 ======================================  =========  =========  ==============================
-logic, registers included               33,129     33,228     6 clock gate copies included
+logic, registers included               33,111     33,129     40 clock gate copies included
 tie cells of the logic                  1,716      1,716
-clock buffers and inverters             1,228      2,014      core_clk 1,148, bus_clk 66,
-                                                              spi_sck 15
-hold buffers                            1,231      3,666      28 at the tree, 821 at global
-                                                              routing, 343 and 39 in the
+clock buffers and inverters             1,144      1,228      core_clk 1,075, bus_clk 58,
+                                                              spi_sck 12
+hold buffers                            1,286      1,231      the stage logs report 43 at
+                                                              the tree, 1,157 at global
+                                                              routing, 68 and 20 in the
                                                               ECO of func and mbist, none
                                                               in shift
-setup repair buffers                    6,160      6,235
-design rule repair buffers              1,153      1,083      fanout, slew, capacitance and
+setup repair buffers                    6,221      6,160
+design rule repair buffers              745        1,153      fanout, slew, capacitance and
                                                               wire length
 scan cells of the flow                  1,071      1,071      lockup latches, scan_en
                                                               buffers, scan-out muxes
-antenna diodes                          15         13
+antenna diodes                          12         15
 spare cells and their ties              1,440      1,440      720 and 720
 SRAM macros                             10         10
 pad ring                                348        348        pads, bond pads, corners,
                                                               fillers
-filler cells                            350,866    341,316
+filler cells                            353,111    350,866
 ======================================  =========  =========  ==============================
 
-The clock buffers are 853 buffers of 2 and 133 of 4 on the leaves, 183 of 8
-and 46 of 16 on the inner levels and the root, and the SRAM branches. The
-setup repair buffers come almost all from timing-driven global placement,
-which buffers nets of more than 8 loads (about two thirds of their area)
-and long wires, and sizes the rest. Most of them sit on paths with more than
-1 ns of slack, but taking them out either breaks the fanout limit or costs
-slack on the neighbouring paths whose load they carry. The power recovery of
-the repair saves about 4,600 um2 at no timing cost once the filler cells are
-out, and was not run (section 8.2).
+The core_clk leaves are 828 buffers of 2, 130 of 4 and 3 of 8 (the three
+that the ECO upsized for clock slew), and its taps 58 buffers of 8, 18 of
+16, 41 of 4 and 16 of 2. The power recovery of the ECO's functional round
+made 325 registers, 368 buffers, 264 inverters and 180 logic gates smaller
+and took 5,380 um2 off the cells that are not held (run record "Clock tree
+of release 1.3", section 7). At the tree stage it changed nothing.
 
 The clock trees are given below at the slow corner with extracted wires, in
 ns from the clock edge at the pin. Arrivals are taken at the pad's output
@@ -1057,115 +1108,110 @@ clock's paths.
 =========  =========  =======  ======  =====  ===============  =====  ===============
 Clock      Registers  Buffers  Levels  Pad    Registers        Skew   SRAM lead
 =========  =========  =======  ======  =====  ===============  =====  ===============
-core_clk   6,961      1,148    9       2.546  3.992 to 4.284   0.292  0.621 to 0.950
-                                              (mean 4.130)            (20 pins)
-bus_clk    365        66       5       2.542  3.580 to 3.776   0.196  0.045 (2 pins)
-spi_sck    57         15       6       2.595  3.632 to 3.691   0.059  no SRAM
+core_clk   6,961      1,075    6       2.584  3.928 to 4.250   0.323  0.359 to 0.902
+                                              (mean 4.084)            (20 pins)
+bus_clk    365        58       4       2.581  3.596 to 3.741   0.145  -0.037 (2 pins)
+spi_sck    57         12       5       2.636  3.545 to 3.652   0.106  no SRAM
 =========  =========  =======  ======  =====  ===============  =====  ===============
 
 The core_clk insertion delay, from the pad's output to the register mean, is
-1.584 ns (release 1.1: 1.869 ns).
+1.500 ns. Release 1.2 read 1.663 ns by the same measure, and 1.584 ns with
+the flow's former via resistance.
 
 Routing gave the figures below.
 
 ======================================  =====================================
 Figure                                  Value
 ======================================  =====================================
-global route, tracks over the           1,965 on 1,240 gcell edges, all with
+global route, tracks over the           940 on 724 gcell edges, all with
 adjusted capacity                       free tracks
-global route after repair               2,317 on 1,294 gcell edges, all with
+global route after repair               1,079 on 749 gcell edges, all with
                                         free tracks
-tightest global route area              103% of what detailed routing fills,
-                                        at (1,324.8, 1,353.6) um, 0.1% of
-                                        the die above 100%
+tightest global route area              100% of what detailed routing fills,
+                                        at (907.2, 806.4) um
 detailed routing violations             0 after routing and after each ECO
-antenna repair                          155 jumpers, 15 diodes
-signal and clock wire                   4.43 m, 399,560 vias
-design area at finish                   1,719,124 um2 (54%)
+antenna repair                          177 jumpers, 12 diodes
+signal and clock wire                   4.37 m, 397,479 vias
 ======================================  =====================================
 
-The clock nets on Metal4 and Metal5 at double spacing take more of those
-layers than in release 1.1, and global routing leaves more edges near their
-adjusted capacity, all with free tracks. Detailed routing ended with no
-violation.
-
 The worst slack through the stages is listed below. Hold is not repaired at
-the tree stage (section 6.8), so its hold figures are those before any hold
-buffer.
+the tree stage (section 6.11), so its hold figures are those before most
+hold buffers.
 
 ======================  ======  =========  ========
 Stage                   Corner  Setup      Hold
 ======================  ======  =========  ========
-clock tree              slow    +0.416     -0.401
-clock tree              fast    +3.234     -0.471
-global routing          slow    +0.351     +0.044
-global routing          fast    +3.308     +0.018
-detailed routing        slow    +0.083     -0.191
-detailed routing        fast    +3.728     -0.122
-ECO, func               slow    +0.250     +0.074
-ECO, func               fast    +3.727     +0.003
-ECO, mbist              slow    +0.250     +0.089
-ECO, mbist              fast    +3.727     +0.006
-ECO, shift              slow    +0.138     +0.089
-ECO, shift              fast    +5.626     +0.006
+clock tree              slow    +0.462     -0.450
+clock tree              fast    +3.282     -0.247
+global routing          slow    +0.232     +0.041
+global routing          fast    +3.410     +0.036
+detailed routing        slow    +0.133     +0.020
+detailed routing        fast    +3.783     -0.034
+ECO, func               slow    +0.094     +0.055
+ECO, func               fast    +3.780     +0.003
+ECO, mbist              slow    +0.105     +0.055
+ECO, mbist              fast    +3.780     +0.007
+ECO, shift              slow    +0.152     +0.055
+ECO, shift              fast    +5.615     +0.007
 ======================  ======  =========  ========
 
-Setup slack falls by 0.07 ns from the tree to global routing and by 0.27 ns
-more with extracted wires before the ECO, which repairs setup to a margin of
-0.1 ns at the flow's RC and hold to the margin of section 6.8.
+Setup slack falls by 0.23 ns from the tree to global routing and by 0.10 ns
+more with extracted wires. The ECO repairs setup to a margin of 0.1 ns at
+the flow's RC, which the functional round missed by 6 ps, and hold to the
+margin of section 6.11. Before its shift round the shift mode read -0.093 ns
+of setup at the slow corner, which the round repaired.
 
 8.1 Sign-off
 ------------
 
-The layout of commit da2b524 was built from a clean checkout and judged by
-a whole sign-off run, signoff-5, in the modes func, mbist and shift and at
-the three corners, with the static drop at the fast corner. The results of
-the layout checks are listed below. The run record "Fifth sign-off run"
-gives the rest.
+The layout of commit 0c33640 was built from a clean checkout and judged by
+a whole sign-off run, signoff-8, in the modes func, mbist and shift and at
+the three corners, with the static drop at the fast corner. It ended SIGNOFF
+PASS. The results of the layout checks are listed below. The release record
+"Release 1.3 run" gives the rest.
 
 ============  ==========  ====================================================
 Check         Items       Result
 ============  ==========  ====================================================
-slack         60 of 60    setup +0.285 ns (func, slow), hold +0.012 ns
-                          (mbist and shift, fast)
-clocks        18 of 18    clock-pin slew 98 ps at typical
+slack         60 of 60    setup +0.161 ns (func and mbist, slow), hold
+                          +0.054 ns (mbist and shift, fast)
+clocks        18 of 18    clock-pin slew 108.8 ps at typical
 electrical    28 of 28    the 13 board-facing outputs within their tables
-placement     3 of 3      cell area 849,286 um2
+placement     3 of 3      cell area 841,789 um2
 macros        15 of 15
 grid          11 of 11
-ir            2 of 2      static drop VDD 1.22%, VSS 1.04% at 112.1 mW
+ir            2 of 2      static drop VDD 1.61%, VSS 1.07% at 111.07 mW
 routing       6 of 6      no router marker
 antenna       1 of 1      the pad and bond pad inputs have no antenna values
                           in their LEF and are not checked
 drc           3 of 3      no marker of the main rules and density
 lvs           25 of 25    memories and pad cells as black boxes
-goals         6 of 8      power 112.07 mW (goal 112) and clock network 17.63
-                          mW (goal 17.5) over, listed as open
+goals         9 of 9      power 111.07 mW, clock network 16.68 mW, cell area
+                          841,789 um2, hold +0.054 ns
 ============  ==========  ====================================================
 
-The grid's current density, from the run's own IR currents at the fast
-corner and the DC limits of the technology LEF, peaks at 0.259 of the limit
-on a TopVia2 array of VDD (release 1.1: 0.269).
+The static drop on VDD rose from 1.22% in release 1.2 to 1.61%. Its worst
+point lies under the cluster of buffers of 16 at the core edge below the
+core_clk pad (the pad buffer, the roots and the first buffers of the SRAM
+branches), which switch every cycle. The grid's current density, from the
+run's own IR currents at the fast corner and the DC limits of the
+technology LEF, peaks at 0.526 of the limit on a VDD Metal1 rail at
+(1,345.5, 1,961.8) um in the same place (release 1.2: 0.259 on a TopVia2
+array).
 
 8.2 Open items
 --------------
 
-The kit's extra rule decks are left out of the sign-off configuration,
-because the deck of the n-well rules takes about four hours on one thread.
-All six were run once on their own on the layout of signoff-4 and ended with
-no marker (run record "Release 1.1 run", section 4), and not on the layout
-of release 1.2. The fill is not read back into timing. The current density
-is static, from the mean power of the bench's workload run.
-
-The workload power and the clock network's power stay 0.07 mW and 0.12 mW
-over the goals of this release (112 mW and 17.5 mW), and stand in
-``signoff/pending``. Cells that save more power slow the tree past its
-1.6 ns insertion limit (section 6.9 and run record "Clock tree of release
-1.2"). The setup repair buffers were analysed but not reduced. A power
-recovery of the repair on paths with positive slack, tried on a copy of a
-trial's routed database with placement estimates, saved about 4,600 um2
-with no loss of slack, and about 10,500 um2 for 0.31 ns of setup slack. It
-was not made a stage of the flow, so it was neither routed nor signed off.
+The core_clk insertion delay (1.500 ns against 1.45 ns) and the SRAM lead
+of the lane 1 bank (0.359 ns against 0.5 ns) miss the targets of this
+release and stand in ``signoff/pending`` under the clock target check
+(section 6.12). The tree did not reproduce within 0.05 ns of skew on the
+placement of release 1.0 (run record "Clock tree of release 1.3", section
+5). The kit's extra rule decks are left out of the sign-off configuration,
+because the deck of the n-well rules takes about four hours on one thread;
+they are run on the layout of this release in a run of their own (release
+record "Release 1.3 run"). The fill is not read back into timing. The
+current density is static, from the mean power of the bench's workload run.
 
 9. Metal-only fixes
 ===================
@@ -1189,7 +1235,7 @@ lays them again between an incremental global route and a detailed route.
 The metal fill is then drawn again outside the keep-out. A spare flop used as
 a register also needs its clock pin on a leaf net of the tree and its reset
 pin on the reset of its domain, and the fix is timed with the hold margin of
-section 6.8.
+section 6.11.
 
 The fix has its own sign-off configuration with the same limits and a
 ``[frozen]`` table whose start is the release's ``final.def``. It keeps

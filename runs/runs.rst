@@ -61,6 +61,10 @@ release-1.2  d7f6971  release          +0.29    0.0      +0.01    0         0   
 ct3-b22      36de970  final DEF        +0.13    0.0      +0.00    0         0     0.84 cells  clock_tree_1_3
 ct3-b25      36de970  final DEF        --       --       --       0         0     --          clock_tree_1_3
 signoff-6    36de970  sign-off         n/r      n/r      n/r      0         0     --          clock_tree_1_3
+rob-1        26fab14  clock tree       --       --       --       --        --    --          clock_tree_1_3
+signoff-7    26fab14  sign-off         +0.17    0.0      +0.05    0         0     0.84 cells  clock_tree_1_3
+rob-2        1d48808  clock tree       --       --       --       --        --    --          clock_tree_1_3
+signoff-8    0c33640  sign-off         +0.16    0.0      +0.05    0         0     0.84 cells  release_1_3
 ===========  =======  ===============  =======  =======  =======  ========  ====  ==========  =================
 
 The DRC column of signoff-1 reads n/f because its DRC deck had not finished
@@ -113,3 +117,11 @@ legalized database of release 1.2, run from working copies of the flow
 that led to commit 36de970 (run record clock_tree_1_3, which lists them
 all). Ct3-b25 is the flow of that commit. Signoff-6 failed because its
 routed netlist could not be read (n/r: not read), as the record says.
+
+Rob-1 and rob-2 ran the tree stage of the flow on the legalized database of
+release 1.0, to see whether the tree reproduces on another placement (run
+record clock_tree_1_3, section 5). Signoff-7 rebuilt commit 26fab14 from a
+clean checkout and failed on one clock pin's slew at the typical corner and
+on the two power rows of the pending list, under which nothing failed any
+more. Signoff-8 is the closing run of commit 0c33640 from a clean checkout,
+and ``runs/signoff.csv`` holds its figures (release record release_1_3).

@@ -3,16 +3,16 @@ kilsyth,bench_bist_cycles,17930
 kilsyth,bench_lookup_cycles,263
 kilsyth,bench_lookups_per_second,508388
 kilsyth,bench_write_cycles,520
-kilsyth,cell_area_um2,849286
+kilsyth,cell_area_um2,841789
 kilsyth,core_area_um2,3.18323e+06
 kilsyth,die_area_um2,6.07524e+06
-kilsyth,excepted_endpoints,11002
+kilsyth,excepted_endpoints,10989
 kilsyth,exceptions,41
-kilsyth,hold_slack_ns,0.012258
+kilsyth,hold_slack_ns,0.053881
 kilsyth,max_delays_ns,52.5
 kilsyth,period_ns,7.5
-kilsyth,power_mw,112.066
-kilsyth,setup_slack_ns,0.285383
+kilsyth,power_mw,111.066
+kilsyth,setup_slack_ns,0.160639
 kilsyth,synth_cells,35606
-kilsyth,timed_endpoints,69717
-kilsyth,wire_length_um,4.41942e+06
+kilsyth,timed_endpoints,69846
+kilsyth,wire_length_um,4.35684e+06
