@@ -46,8 +46,25 @@ check passed except the clock target check, which met 6 of its 8 targets:
 The scan flush passed on all 8 chains, as did the four-state reset check,
 the self-test runs with faults, the three pattern replays, 7 of 7 floorplan
 and scan targets and the bond map. The worst current density was 0.526 of
-the limit. The release run with the command's release bars judges this
-layout in the same clone. Its verdict is added here once it has ended.
+the limit.
+
+The release run pulled commit d7a8511, which adds only documents, the
+pending list's figures and ``runs/signoff.csv``, into the same clone and
+ran ``make signoff JOBS=6 SIGNOFF_ARGS=--release``. Every layout stage was
+up to date by its content stamps, so it judged the layout of signoff-8 with
+the release bars and ran the own checks on it again. It took 37 minutes and
+ended as below.
+
+.. code-block:: text
+
+   SIGNOFF PASS kilsyth: 29 passed; not applicable: lock, frozen, rebuilt,
+   levels, faults
+
+The ``record`` check held the run's 19 main figures to those of signoff-8
+and passed. The own checks gave the results of signoff-8, the clock target
+check again with 6 of its 8 targets met, so ``make`` ended with an error
+for that check alone. Release 1.3 is therefore commit d7a8511, signed off by
+the command, with the two clock targets above open.
 
 2. Before and after
 ===================

@@ -65,6 +65,7 @@ rob-1        26fab14  clock tree       --       --       --       --        --  
 signoff-7    26fab14  sign-off         +0.17    0.0      +0.05    0         0     0.84 cells  clock_tree_1_3
 rob-2        1d48808  clock tree       --       --       --       --        --    --          clock_tree_1_3
 signoff-8    0c33640  sign-off         +0.16    0.0      +0.05    0         0     0.84 cells  release_1_3
+release-1.3  d7a8511  release          +0.16    0.0      +0.05    0         0     0.84 cells  release_1_3
 ===========  =======  ===============  =======  =======  =======  ========  ====  ==========  =================
 
 The DRC column of signoff-1 reads n/f because its DRC deck had not finished
@@ -125,3 +126,5 @@ clean checkout and failed on one clock pin's slew at the typical corner and
 on the two power rows of the pending list, under which nothing failed any
 more. Signoff-8 is the closing run of commit 0c33640 from a clean checkout,
 and ``runs/signoff.csv`` holds its figures (release record release_1_3).
+Release-1.3 judged the layout of signoff-8 with the command's release bars,
+in the same clone after pulling commit d7a8511, and passed.
