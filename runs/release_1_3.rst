@@ -133,7 +133,40 @@ buffers of 16 at the core edge below the core_clk pad, where the pad buffer,
 the roots and the first buffers of the SRAM branches stand (layout notes,
 section 8.1). Both stay well within their limits.
 
-3. Failed or not checked
+3. Extra design rules
+=====================
+
+The kit's extra rule decks were run on their own with ``signoff run --only
+drc``, on eight jobs, with a configuration that differs from the project's
+in ``extra_rules = true``, ``patience = 18`` and the paths of the GDS and
+DEF, which are copies of signoff-8's (GDS SHA-256 3aa51d6a99f0...). The run
+has its own output folder and was started at 17:27, once the final layout
+was fixed. The times below are taken from the start and end of each deck's
+log and report.
+
+=====================  ====================  ================================
+Deck                   Rules                 Outcome
+=====================  ====================  ================================
+main, front, back and  main rules            0 markers; 687 Pad.fR markers
+wells                                        inside the pad cells, not counted
+density                density rules         0 markers, 21 minutes
+extra 1, 2, 3          LU.a, LU.d, LU.d1     0 markers, 20 to 23 minutes each
+extra 5                M1.c and on           0 markers, 11 minutes
+extra 4                LU.c, LU.c1           0 markers, 2 hours 31 minutes
+extra 0                NW.a and on: wells,   not ended after 3 hours 38
+                       Activ, GatPoly,       minutes, when the run was
+                                             stopped
+                       implants, contacts,
+                       devices, pads, seal
+                       ring and MIM
+=====================  ====================  ================================
+
+Every deck that ended found no marker that counts. The deck of the n-well
+rules took 4 hours 8 minutes on the layout of release 1.1, and had not ended
+on this layout when the session's runs were stopped, so the n-well rules
+are not checked on the layout of release 1.3.
+
+4. Failed or not checked
 ========================
 
 - The core_clk insertion delay and the SRAM lead of the lane 1 bank miss the
@@ -143,7 +176,6 @@ section 8.1). Both stay well within their limits.
 - The tree was not robust to the placement within 0.05 ns of skew: on the
   placement of release 1.0 its tree stage read 0.339 ns against 0.260 ns
   here (same record, section 5).
-- The kit's extra rule decks were started on the GDS of signoff-8
-  (SHA-256 3aa51d6a...) in a run of their own with its own output folder.
-  They had not ended when this record was written.
+- The deck of the kit's n-well rules did not end on this layout
+  (section 3).
 - The power recovery at the tree stage changed nothing on this layout.

@@ -66,6 +66,7 @@ signoff-7    26fab14  sign-off         +0.17    0.0      +0.05    0         0   
 rob-2        1d48808  clock tree       --       --       --       --        --    --          clock_tree_1_3
 signoff-8    0c33640  sign-off         +0.16    0.0      +0.05    0         0     0.84 cells  release_1_3
 release-1.3  d7a8511  release          +0.16    0.0      +0.05    0         0     0.84 cells  release_1_3
+extra-drc-2  0c33640  extra DRC        --       --       --       --        n/f   --          release_1_3
 ===========  =======  ===============  =======  =======  =======  ========  ====  ==========  =================
 
 The DRC column of signoff-1 reads n/f because its DRC deck had not finished
@@ -128,3 +129,6 @@ more. Signoff-8 is the closing run of commit 0c33640 from a clean checkout,
 and ``runs/signoff.csv`` holds its figures (release record release_1_3).
 Release-1.3 judged the layout of signoff-8 with the command's release bars,
 in the same clone after pulling commit d7a8511, and passed.
+Extra-drc-2 ran the kit's extra rule decks alone on the GDS of signoff-8.
+Five of the six decks found no marker, and the n-well deck had not ended
+(n/f) when the run was stopped.
