@@ -24,6 +24,7 @@ include tools/bist_gate.mk
 include tools/pattern.mk
 include model/murphi/model.mk
 include formal/formal.mk
+include eco/eco1.mk
 
 .DEFAULT_GOAL := ci
 

@@ -18,6 +18,11 @@ This section and the ones that follow specify everything that can be seen at
 the pins and registers. The reference model of the testbench is written from
 this document alone.
 
+The chip exists in two revisions with the same base layers. Metal revision 1
+differs from the base revision only in the registers, where it adds the
+malformed-command flag (``STATUS`` bit 5) and the ``REVISION`` register
+(section 9.3). Everything else in this document applies to both.
+
 2. Pins
 =======
 
@@ -93,12 +98,17 @@ Domain     Effect of its reset
 core       every command, pass and record in flight is dropped, the directory is
            cleared (no valid extent, every page free, stream table empty) by an
            initialization pass of at most 260 ``core_clk`` cycles, and the
-           registers return to their reset values
+           registers return to their reset values, the malformed-command flag
+           included (0)
 bus        the command byte being assembled and the result byte being sent are
            dropped; the command FIFO and the hit list are emptied
 SPI        the frame in progress is dropped, no register access is made and
            ``spi_miso`` is driven low
 =========  =========================================================================
+
+The malformed-command flag of metal revision 1 is held in the core domain.
+A reset of the bus or SPI domain alone leaves it as it is, and a write frame
+to ``STATUS`` that such a reset cuts short clears nothing.
 
 No port accepts a transfer while the logic behind it is in reset or
 initializing. ``cmd_ready`` stays low until the bus domain is out of reset and
@@ -499,19 +509,23 @@ after the last falling edge.
 
 Registers are 16 bits wide. Reserved bits read 0, addresses not listed read 0,
 and writes to them are ignored. Writing any value to ``LOOKUP_MAX`` or
-``WRITE_MAX`` clears it.
+``WRITE_MAX`` clears it. The map of metal revision 1 is given below. The base
+revision lacks ``STATUS`` bit 5, which reads 0 there, and ``REVISION``, so
+0x07 reads 0 and every write to ``STATUS`` is ignored.
 
 =======  =====================  =========  ======  =============================================================
 Address  Name                   Access     Reset   Content
 =======  =====================  =========  ======  =============================================================
 0x00     ``ID``                 RO         0x4B42  chip identifier
-0x01     ``STATUS``             RO         --      bit 0 initialized, bit 1 ``bist_mode``, bit 2 self-test done,
-                                                   bit 3 self-test failed, bit 4 a pass is running
+0x01     ``STATUS``             RO, clear  --      bit 0 initialized, bit 1 ``bist_mode``, bit 2 self-test done,
+                                                   bit 3 self-test failed, bit 4 a pass is running,
+                                                   bit 5 malformed command seen (reset 0)
 0x02     ``PREFETCH_DEPTH``     RW         64      bits 9:0, read-ahead length D (0 disables read-ahead)
 0x03     ``SECTORS_PER_TRACK``  RW         256     bits 9:0, T of section 6.8
 0x04     ``DESTAGE_THRESHOLD``  RW         256     bits 11:0, dirty extents kept before destage
 0x05     ``RECLAIM_PAGES``      RW         256     bits 12:0, free pages below which reclaim runs
 0x06     ``RECLAIM_SLOTS``      RW         64      bits 11:0, free slots below which reclaim runs
+0x07     ``REVISION``           RO         0x0001  metal revision
 0x08     ``FREE_PAGES``         RO         4096    bits 12:0, pages free in the map or queued for it
 0x09     ``FREE_SLOTS``         RO         2048    bits 11:0, free descriptor slots
 0x0A     ``DIRTY_EXTENTS``      RO         0       bits 11:0, valid dirty extents
@@ -525,7 +539,31 @@ Address  Name                   Access     Reset   Content
 
 ``FREE_PAGES``, ``FREE_SLOTS`` and ``DIRTY_EXTENTS`` are exact once the pass
 that changed them has ended. Memory k is bank k for k from 0 to 7, the free map
-for k = 8 and the hit list for k = 9.
+for k = 8 and the hit list for k = 9. ``ID`` reads 0x4B42 in both revisions,
+and firmware tells them apart by ``REVISION``.
+
+``STATUS`` bit 5 records that the chip has answered a command with an
+``ERROR`` record (section 4). A malformed command leaves the command FIFO at a
+``core_clk`` edge E, and its ``ERROR`` record waits in the core from E until
+the edge at which it enters the record queue, at least one cycle later. The
+flag is updated at every ``core_clk`` edge as follows, in this order:
+
+1. set, if an ``ERROR`` record waited in the cycle that ends at the edge, so
+   the flag reads 1 from edge E + 1 on;
+2. otherwise cleared, if a write to ``STATUS`` is applied at the edge;
+3. otherwise unchanged.
+
+A register access is applied at one ``core_clk`` edge, the third or fourth
+after the ``spi_sck`` edge that completes its request: the 24th rising edge
+of a write frame, the 8th of a read frame. A write to ``STATUS`` of any value
+clears the flag at that edge and has no other effect. A clear that meets a
+waiting ``ERROR`` record therefore leaves the flag set, and a set is never
+lost to a clear. A read of ``STATUS`` returns the flag as it stood in the cycle
+before the edge at which the read is applied, and does not change it. Because
+the flag is set before the ``ERROR`` record enters the record queue, a read
+frame whose 8th rising edge of ``spi_sck`` comes after the first byte of that
+record has moved on ``res_data`` returns bit 5 set, unless a write to
+``STATUS`` was applied between the two.
 
 9.4 MISO in each mode
 ---------------------
