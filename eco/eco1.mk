@@ -14,8 +14,8 @@ ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/tb.patch
 # Patched sources
 # ----------------------------------------------------------------------------
 
-# The frozen RTL, bench and model are copied and patched, and the copy gets a
-# design description whose paths point into it.
+# The frozen RTL, bench, model and design description are copied and patched,
+# and the paths of the copied description are moved into the copy.
 $(ECO1_DIR)/src.inputs: FORCE
 	@mkdir -p $(@D)
 	@cd $(PROJECT_DIR) && find rtl tb model design.json $(ECO1_PATCHES) -type f | sort | xargs sha256sum > $@.new
@@ -23,10 +23,10 @@ $(ECO1_DIR)/src.inputs: FORCE
 
 $(ECO1_SRC)/design.json: $(ECO1_DIR)/src.inputs
 	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
-	cd $(PROJECT_DIR) && cp -r rtl tb model $(ECO1_SRC)/
+	cd $(PROJECT_DIR) && cp -r rtl tb model design.json $(ECO1_SRC)/
 	cd $(PROJECT_DIR) && for patch in $(ECO1_PATCHES); do \
 	  patch -p1 -s -N --fuzz=0 --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch || exit 1; done
-	cd $(PROJECT_DIR) && sed -E 's#"(rtl|tb|model)/#"build/eco1/src/\1/#' design.json > $@
+	sed -i -E 's#"(rtl|tb|model)/#"build/eco1/src/\1/#' $@
 
 eco1-sources: $(ECO1_SRC)/design.json
 
