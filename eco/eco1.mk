@@ -18,7 +18,7 @@ ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/tb.patch
 # and the paths of the copied description are moved into the copy.
 $(ECO1_DIR)/src.inputs: FORCE
 	@mkdir -p $(@D)
-	@cd $(PROJECT_DIR) && find rtl tb model design.json $(ECO1_PATCHES) -type f | sort | xargs sha256sum > $@.new
+	@cd $(PROJECT_DIR) && find rtl tb model design.json eco/eco1.mk $(ECO1_PATCHES) -type f | sort | xargs sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO1_SRC)/design.json: $(ECO1_DIR)/src.inputs
