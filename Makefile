@@ -12,12 +12,14 @@ PROJECT_DIR := $(CURDIR)
 BUILD_DIR   := $(PROJECT_DIR)/build/kilsyth
 SIGNOFF_OUT := $(PROJECT_DIR)/build/signoff
 CONFIG      := signoff/kilsyth.toml
+SIGNOFF_NAME ?= kilsyth
 JOBS        ?= 4
 
 include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
 include flow/figures.mk
+include flow/hold_correlation.mk
 include tools/sim.mk
 include tools/gate_sim.mk
 include tools/bist_gate.mk
@@ -25,6 +27,7 @@ include tools/pattern.mk
 include model/murphi/model.mk
 include formal/formal.mk
 include eco/eco1.mk
+include tools/eco1_synth.mk
 
 .DEFAULT_GOAL := ci
 
@@ -67,10 +70,11 @@ unit-tests: unit-ports unit-alloc unit-engine unit-bist reset-x-rtl bench-random
 # self-test with injected faults on the routed netlist, the replays of the
 # tester's self-test pattern, the floorplan and scan targets, and the current
 # density of the grid from the run's own currents. The hand-off views are
-# written from the same routed database.
+# written from the same routed database. Metal revision 1 is then judged on
+# its own database in the same way.
 .PHONY: signoff signoff-run own-checks
-signoff: route layout handoff
-	$(MAKE) --no-print-directory -k signoff-run own-checks
+signoff: route layout handoff eco1-layout eco1-synth eco1-handoff
+	$(MAKE) --no-print-directory -k signoff-run own-checks eco1-signoff-run eco1-own-checks
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.
@@ -99,7 +103,7 @@ CURRENT_FAULTS = "over limit: VDD Metal1" "over limit: VDD TopVia1" "no shape" \
 check-current: check-current-broken
 	$(PYTHON) $(PROJECT_DIR)/scripts/check_current_density.py \
 	  --def $(BUILD_DIR)/final.def --lef $(GRID_LEFS) \
-	  --ir $(SIGNOFF_OUT)/kilsyth/ir --net VDD --net VSS
+	  --ir $(SIGNOFF_OUT)/$(SIGNOFF_NAME)/ir --net VDD --net VSS
 
 # The broken case must fail, and with each of its faults.
 check-current-broken:

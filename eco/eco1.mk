@@ -8,7 +8,7 @@ ECO1_SRC     := $(ECO1_DIR)/src
 ECO1_CONFIG  := signoff/kilsyth_eco1.toml
 ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/tb.patch
 
-.PHONY: eco1-sources eco1-function
+.PHONY: eco1-sources eco1-function eco1-plan eco1-metal-fix
 
 # ----------------------------------------------------------------------------
 # Patched sources
@@ -33,3 +33,103 @@ eco1-sources: $(ECO1_SRC)/design.json
 # Bench and design rules on the patched RTL
 eco1-function: eco1-sources
 	signoff run $(ECO1_CONFIG) -j $(JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/eco1_function
+
+# ----------------------------------------------------------------------------
+# Metal fix on the base revision's final database
+# ----------------------------------------------------------------------------
+
+ECO1_ORFS    = $(ORFS) FLOW_VARIANT=eco1
+ECO1_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/kilsyth/eco1
+ECO1_LOGS    = $(ORFS_WORK)/logs/ihp-sg13g2/kilsyth/eco1
+ECO1_REPORTS = $(ORFS_WORK)/reports/ihp-sg13g2/kilsyth/eco1
+
+$(ECO1_DIR)/metal_fix.inputs: $(LAYOUT_DIR)/final.odb FORCE
+	@mkdir -p $(@D)
+	@cd $(PROJECT_DIR) && sha256sum $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.sdc \
+	  eco/eco1/fix.tcl eco/eco1/metal_fix.tcl flow/config.mk > $@.new
+	@echo "$(PNR_EXE)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ECO_PLAN_ONLY=1 stops after the choice of spares and prints it.
+eco1-plan: $(LAYOUT_DIR)/final.odb
+	mkdir -p $(ECO1_RESULTS)
+	cp $(LAYOUT_DIR)/final.odb $(ECO1_RESULTS)/5_route.odb
+	cp $(LAYOUT_DIR)/final.sdc $(ECO1_RESULTS)/5_route.sdc
+	ECO_PLAN_ONLY=1 $(ECO1_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco1/metal_fix.tcl \
+	  RUN_LOG_NAME_STEM=eco1_plan > /dev/null
+	grep "^ECO:" $(ECO1_LOGS)/eco1_plan.log
+
+$(ECO1_DIR)/metal_fix.odb: $(ECO1_DIR)/metal_fix.inputs
+	rm -rf $(ECO1_RESULTS) && mkdir -p $(ECO1_RESULTS) $(ECO1_DIR)/logs
+	cp $(LAYOUT_DIR)/final.odb $(ECO1_RESULTS)/5_route.odb
+	cp $(LAYOUT_DIR)/final.sdc $(ECO1_RESULTS)/5_route.sdc
+	$(ECO1_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco1/metal_fix.tcl \
+	  RUN_LOG_NAME_STEM=eco1_metal_fix > /dev/null
+	cp $(ECO1_LOGS)/eco1_metal_fix.log $(ECO1_DIR)/logs/
+	grep "^ECO:\|before\|after " $(ECO1_DIR)/logs/eco1_metal_fix.log
+	cp $(ECO1_RESULTS)/metal_fix.odb $@
+
+eco1-metal-fix: $(ECO1_DIR)/metal_fix.odb
+
+# ----------------------------------------------------------------------------
+# Final database and GDS of the metal revision
+# ----------------------------------------------------------------------------
+
+$(ECO1_DIR)/final.def: $(ECO1_DIR)/metal_fix.odb
+	rm -f $(ECO1_RESULTS)/6_* $(ECO1_RESULTS)/5_route.*
+	cp $(ECO1_DIR)/metal_fix.odb $(ECO1_RESULTS)/5_route.odb
+	cp $(LAYOUT_DIR)/final.sdc $(ECO1_RESULTS)/5_route.sdc
+	$(ECO1_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	cp $(ECO1_LOGS)/6_report.log $(ECO1_DIR)/logs/
+	cp $(ECO1_REPORTS)/6_finish.rpt $(ECO1_DIR)/finish.rpt
+	cp $(ECO1_RESULTS)/6_final.odb $(ECO1_DIR)/final.odb
+	cp $(ECO1_RESULTS)/6_final.sdc $(ECO1_DIR)/final.sdc
+	cp $(ECO1_RESULTS)/6_final.v $(ECO1_DIR)/final.v
+	cp $(ECO1_RESULTS)/6_final.def $@
+
+# The seal ring and the fill are drawn as for the base revision, so the
+# fill's Activ and GatPoly, which follow the cell outlines, come out equal.
+$(ECO1_DIR)/final.gds: $(ECO1_DIR)/final.def $(LAYOUT_DIR)/final.gds
+	cp $(ECO1_DIR)/final.def $(ECO1_RESULTS)/6_final.def
+	$(ECO1_ORFS) SEAL_GDS=$(LAYOUT_DIR)/seal_ring.gds do-gds
+	cp $(ECO1_LOGS)/6_1_merge.log $(ECO1_DIR)/logs/
+	klayout -zz -r $(PROJECT_DIR)/flow/fill.py -rd input=$(ECO1_RESULTS)/6_final.gds \
+	  -rd output=$(ECO1_DIR)/filled.gds -rd keepout="$(KEEP_OUT)" \
+	  > $(ECO1_DIR)/fill.log 2>&1 || { tail -20 $(ECO1_DIR)/fill.log; exit 1; }
+	tail -10 $(ECO1_DIR)/fill.log
+	klayout -zz -r $(PROJECT_DIR)/flow/flatten_extras.py -rd input=$(ECO1_DIR)/filled.gds -rd output=$@
+	rm $(ECO1_DIR)/filled.gds
+
+.PHONY: eco1-layout
+eco1-layout: $(ECO1_DIR)/final.gds
+
+# ----------------------------------------------------------------------------
+# Hand-off views and own checks of the metal revision
+# ----------------------------------------------------------------------------
+
+# The checks and views of the base revision run again on the revision's
+# build folder, whose final files only this include may remake.
+ECO1_FINAL = $(addprefix $(ECO1_DIR)/final.,def odb v sdc gds)
+ECO1_MAKE  = $(MAKE) --no-print-directory BUILD_DIR=$(ECO1_DIR) HANDOFF_DIR=$(ECO1_DIR)/handoff \
+               SIGNOFF_NAME=kilsyth_eco1 $(addprefix -o ,$(ECO1_FINAL))
+
+# The figures report reads the base revision's stage logs, and the scan
+# check its chain list, which the fix leaves as they are.
+ECO1_BASE_FILES = $(addprefix logs/,4_1_cts.log 5_1_grt.log 5_2_route.log \
+                    5_4_eco_func.log 5_4_eco_mbist.log 5_4_eco_shift.log) scan_chains.txt
+
+$(ECO1_DIR)/base_files.stamp: $(addprefix $(LAYOUT_DIR)/,$(ECO1_BASE_FILES))
+	mkdir -p $(ECO1_DIR)/logs
+	cd $(LAYOUT_DIR) && cp --parents $(ECO1_BASE_FILES) $(ECO1_DIR)/
+	touch $@
+
+.PHONY: eco1-handoff eco1-signoff-run eco1-own-checks
+
+eco1-handoff: $(ECO1_FINAL) $(ECO1_DIR)/base_files.stamp
+	$(ECO1_MAKE) handoff
+
+eco1-signoff-run:
+	signoff run $(ECO1_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/kilsyth_eco1
+
+eco1-own-checks: $(ECO1_FINAL) $(ECO1_DIR)/base_files.stamp
+	$(ECO1_MAKE) -k scan-shift reset-x bist-gate check-clock-targets check-current

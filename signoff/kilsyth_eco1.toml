@@ -270,11 +270,16 @@ corner = "fast_1p32V_m40C"
 # ----------------------------------------------------------------------------
 
 # Start is the final layout of the base revision, rebuilt by the same make.
+# The layers listed are held: with the cells and their fill kept as base
+# layers, the grid on the top metals and their vias is the rest of what the
+# fix may not touch, so only Metal1 to Metal5 and Via1 to Via4 may change.
+# The spares of the fix keep their cells and places, so base_layers finds
+# no change in them to excuse, and no except entry is needed.
 [frozen]
 start  = "build/kilsyth/final.def"
 keep   = ["base_layers", "pins", "outline"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
-reason = "the spare cells of the fix and their tie cells keep their places and sizes, and only their pins' nets change"
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "metal-only fix on the spare cells of the base revision"
 
 # ----------------------------------------------------------------------------
 # Goals of the metal revision
