@@ -142,7 +142,9 @@ The straps may change only while ``rst_n`` is low. A change at any other time
 is outside the operating conditions, and its outcome is as follows. Raising
 ``bist_mode`` resets the core engine and the bus domain at once, so records in
 flight are lost, and the self-test does not start until the next release of
-``rst_n``. Lowering ``bist_mode`` releases those domains, which then run the
+``rst_n``. The malformed-command flag of metal revision 1 is not reset, and a
+malformed command taken up to one ``core_clk`` cycle before ``bist_mode`` rises
+may leave it 0 or 1. Lowering ``bist_mode`` releases those domains, which then run the
 initialization pass. A change of ``scan_mode`` outside reset leaves the chip in
 an undefined state until the next reset.
 
@@ -178,7 +180,8 @@ Byte  Content
 
 A command with start LBA S and count N names the sectors S to S+N-1. A count
 of 0, or a range with S+N greater than 2\ :sup:`32`, is answered by one error
-record and changes nothing. The tag is returned in the command's records and
+record and changes nothing in the directory. In metal revision 1 it also sets
+``STATUS`` bit 5 (section 9.3). The tag is returned in the command's records and
 is not interpreted.
 
 5. Result bus
@@ -540,7 +543,9 @@ Address  Name                   Access     Reset   Content
 ``FREE_PAGES``, ``FREE_SLOTS`` and ``DIRTY_EXTENTS`` are exact once the pass
 that changed them has ended. Memory k is bank k for k from 0 to 7, the free map
 for k = 8 and the hit list for k = 9. ``ID`` reads 0x4B42 in both revisions,
-and firmware tells them apart by ``REVISION``.
+and firmware tells them apart by ``REVISION``. Firmware must mask the reserved
+bits of ``STATUS``, because bit 5 is reserved in the base revision and can
+read 1 in metal revision 1 until it is cleared.
 
 ``STATUS`` bit 5 records that the chip has answered a command with an
 ``ERROR`` record (section 4). A malformed command leaves the command FIFO at a

@@ -133,3 +133,28 @@ eco1-signoff-run:
 
 eco1-own-checks: $(ECO1_FINAL) $(ECO1_DIR)/base_files.stamp
 	$(ECO1_MAKE) -k scan-shift reset-x bist-gate check-clock-targets check-current
+
+# ----------------------------------------------------------------------------
+# Timing of every mode before and after the fix
+# ----------------------------------------------------------------------------
+
+# One session for each mode and database, so that no constraint of one mode
+# stays loaded in the next.
+$(ECO1_DIR)/mode_timing.rpt: $(ECO1_DIR)/metal_fix.odb eco/eco1/mode_timing.tcl
+	cp $(LAYOUT_DIR)/final.odb $(ECO1_RESULTS)/timing_before.odb
+	cp $(ECO1_DIR)/metal_fix.odb $(ECO1_RESULTS)/timing_after.odb
+	rm -f $@.new
+	for mode in func mbist shift; do \
+	  cp $(PROJECT_DIR)/constraints/$$mode.sdc $(ECO1_RESULTS)/timing_$$mode.sdc; \
+	  for label in before after; do \
+	    TIMING_MODE=$$mode TIMING_LABEL=$$label TIMING_DB=timing_$$label.odb \
+	      $(ECO1_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco1/mode_timing.tcl \
+	      RUN_LOG_NAME_STEM=eco1_timing_$${mode}_$$label > /dev/null || exit 1; \
+	    grep -E "^$$mode +$$label " $(ECO1_LOGS)/eco1_timing_$${mode}_$$label.log >> $@.new; \
+	  done; \
+	done
+	mv $@.new $@
+	cat $@
+
+.PHONY: eco1-timing
+eco1-timing: $(ECO1_DIR)/mode_timing.rpt
