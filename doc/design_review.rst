@@ -13,7 +13,10 @@ check and the benches, are listed as F1 onward. The clock tree plan of the
 layout notes, section 6, was reviewed before its script was written by a
 reviewer who had no part in it, working from the requirements, the
 specification's clocking and floorplan sections and the plan, and its cases
-are listed as T1 to T8. Each row below gives the failing case, its severity, the fix now in
+are listed as T1 to T8. The specification amendment and the spare-cell plan
+of metal revision 1 (layout notes, section 9) were reviewed the same way
+before the fix was run in full, and their cases are listed as M1 to M9.
+Each row below gives the failing case, its severity, the fix now in
 the specification (or the reason for none) and the test or run that covers it.
 
 .. list-table::
@@ -391,3 +394,48 @@ the specification (or the reason for none) and the test or run that covers it.
      - minor
      - Section 6.8 now counts the launch and the capture branch, as section 6.10 does.
      - none needed
+   * - M1
+     - The bench patch of metal revision 1 was empty, so the frozen bench ran on the patched RTL. Test resets writes 0x07 and expects 0x0000 back, and test errors expects STATUS 0x0001 when idle after malformed commands, where the patched RTL reads 0x0001 and 0x0021.
+     - serious
+     - The bench patch updates the reference model to metal revision 1 and adds the flag and revision tests: each malformed kind, read without clear, clear by a write, clear meeting a waiting record, each reset alone and an access in the first cycle after it.
+     - bench of the metal revision, release record 1.4
+   * - M2
+     - The [frozen] layers of the draft held Metal1 to Metal5 and Via1 to Via4, which the fix reroutes, so each of those items failed on 10 to 54 nets.
+     - serious
+     - The layers held are TopVia1, TopMetal1, TopVia2 and TopMetal2. With base_layers, pins and outline kept, only Metal1 to Metal5 and Via1 to Via4 may change. Layout notes, section 9, now say so.
+     - frozen of the metal revision (7 of 7 passed)
+   * - M3
+     - The used spares and their ties under except match no change, because base_layers compares masters and places only, so the listed item failed on 38 names.
+     - serious
+     - No except entry. The goals on cells added, removed, moved and resized hold the spares.
+     - frozen and goals of the metal revision
+   * - M4
+     - The fix was timed in the functional mode only, while the worst hold of the chip lies on a register file path in shift mode, and hold into rdata_q[0] was not reported.
+     - minor
+     - The stage times func, mbist and shift before and after the fix, and lists setup and hold of rdata_q[0], rdata_q[5] and the flag at both corners.
+     - mode timing report of the fix stage, sign-off slack
+   * - M5
+     - bist_mode rising within a cycle after a malformed command is taken resets the sequencer before the flag takes the set, so the flag can stay 0 though the command was answered.
+     - minor
+     - Outside the operating conditions. The specification (section 3.3) now states that the flag is not reset by bist_mode and may read 0 or 1 in this case.
+     - none, outside the operating conditions
+   * - M6
+     - Section 4 said that a malformed command changes nothing, but it now sets STATUS bit 5.
+     - minor
+     - Section 4 says it changes nothing in the directory and sets the flag in metal revision 1.
+     - none needed
+   * - M7
+     - Firmware of the base revision that compares STATUS as a whole hangs after one malformed command on metal revision 1, because bit 5 stays set.
+     - minor
+     - Section 9.3 requires firmware to mask the reserved bits of STATUS.
+     - none needed
+   * - M8
+     - The plan said that the SPI side holds the address from before its request toggle flips, but addr_q and write_q load on the same spi_sck edge as the toggle.
+     - minor
+     - The reason is the 7.5 ns bound on spi_sck to core_clk paths, which settles the address before the second synchronizer edge, as for every other register. Layout notes, section 9, give it.
+     - crossings and slack of the metal revision
+   * - M9
+     - The inverter that drove rdata_q[5] keeps its place and its output net loses its only load.
+     - minor
+     - A metal-only fix cannot remove it. It is listed in the release record.
+     - structure of the metal revision
