@@ -1217,31 +1217,136 @@ current density is static, from the mean power of the bench's workload run.
 9. Metal-only fixes
 ===================
 
+9.1 Method
+----------
+
 A logic fix after the base layers are made is built from the spare cells of
 section 1.6 and changes only the wiring. It may change Metal1 to Metal5 and
 the vias from Via1 to Via4, together with their fill. Activ, GatPoly, the
-wells, the implants and Cont stay as drawn, and the grid on TopMetal1 and
-TopMetal2 is not touched. No cell is added, moved, removed or resized, so the
-fillers and the Activ and GatPoly fill stay as they are.
+wells, the implants, Cont and the grid on TopMetal1 and TopMetal2 stay as
+drawn. No cell is added, moved, removed or resized, so the fillers and the
+Activ and GatPoly fill stay as they are.
 
-A fix is a script on the final database of the release, run as a stage of
-its own after the finish stage. It takes the nearest group with the cells
-that the fix needs. For each spare that it uses, it disconnects the spare's
-inputs from the tie net, connects them and the output to the logic nets of
-the fix, and marks the spare as no longer dont_touch. The tie cell stays in
-place. Its net then reaches the spare's remaining inputs or none, so the tie
-is cut in the wiring alone and an idle tie output is left open. The wires of
-every net whose pins changed, tie nets included, are removed, and the router
-lays them again between an incremental global route and a detailed route.
-The metal fill is then drawn again outside the keep-out. A spare flop used as
-a register also needs its clock pin on a leaf net of the tree and its reset
-pin on the reset of its domain, and the fix is timed with the hold margin of
-section 6.11.
+A fix is a stage on the final database of the release. Its gates and the
+nets that they join are listed in a table, and the existing nets are found
+by their structure (the register that drives them, the inverter on a
+register output, the gate that combines two named nets) rather than by the
+names that synthesis generated. Each gate takes the nearest free spare of its
+kind to the mean of the pins that it joins, in two rounds, so that gates that
+feed later ones move towards them. For each spare that it uses, the stage
+moves the spare's pins from its tie net to the nets of the fix and lifts the
+spare's dont_touch mark. The tie cell stays in place, its net keeps the
+spare's unused pins, and a tie with no pin left is an idle tie cell. The
+wires of every net whose pins changed are removed, and the router lays them
+again between an incremental global route and a detailed route. The fill is
+drawn again on the new GDS, as in section 7.5.
+
+A spare flop used as a register gets its clock pin on the nearest leaf of
+the tree that clocks the register file and has fewer than 8 loads, and its
+reset pin on a reset net of its domain, so that the kit's fanout limit of 8
+holds. The fix is timed in every mode before and after, with the hold margin
+of section 6.11.
 
 The fix has its own sign-off configuration with the same limits and a
 ``[frozen]`` table whose start is the release's ``final.def``. It keeps
-``base_layers``, ``pins`` and ``outline``, and lists the metal and via layers
-above as the layers that may change. The used spares and their ties are
-named under ``except`` with their reason. The GDS of the fix is also compared
-with the release's GDS by an XOR of the base layers, which must be empty. No
-such fix has been made, and the scripts for it are not written.
+``base_layers``, ``pins`` and ``outline``, and holds the layers TopVia1,
+TopMetal1, TopVia2 and TopMetal2, so that only Metal1 to Metal5 and Via1 to
+Via4 may differ. Goals bound the cells added, removed, moved and resized to
+0. The used spares keep their masters and places, so ``base_layers`` finds no
+change in them and they need no exception. The GDS of the fix is also
+compared with the release's GDS by an XOR of every layer other than Metal1
+to Metal5 and Via1 to Via4, which must be empty.
+
+9.2 Metal revision 1
+--------------------
+
+Metal revision 1 adds the malformed-command flag (``STATUS`` bit 5) and the
+``REVISION`` register to release 1.3, as the interface specification,
+section 9.3, gives them. The RTL change is a patch of the register file, the
+sequencer and the hierarchy between them, applied to a copy of the frozen
+RTL. The flag sets while an error record waits in the sequencer
+(``kind_error_q`` and ``final_pending_q``), which is the only state in which
+both are 1.
+
+The fix is the 19 gates below. The register file's read data register
+(``rdata_q``) loads the read value while a read request is pending, and the
+read value of the base revision is 0 in bit 5 at ``STATUS`` and 0 in every bit
+at 0x07, so the fix ORs its terms into the D inputs of ``rdata_q[5]`` and
+``rdata_q[0]``. Bits 3 and 4 of the address are taken from the inverters that
+already stand on them, because ``addr_q[3]`` drives the limit of 8 loads.
+
+======================  ==========  =============  =========================================
+Gate                    Cell        Spare          Function
+======================  ==========  =============  =========================================
+``addr_high_a``         or2_1       35_06          address bit 6 or 5
+``addr_high_b``         nand2_1     35_02          address bit 4 or 3, from their inverters
+``addr_high_zero``      nor2_1      35_04          address bits 6 to 3 all 0
+``addr_mid_differ``     xor2_1      35_07          address bits 2 and 1 differ
+``addr_low_n``          nand2_1     35_03          not (bits 6 to 3 zero and bit 0 set)
+``addr_pattern``        nor2_1      34_04          address 0x01 or 0x07
+``status_select``       mux2_1      34_08          address 0x01 (bit 2 low)
+``revision_select``     mux2_1      29_08          address 0x07 (bit 1 high)
+``write_now``           nor2_1      29_04          write request pending
+``status_clear_n``      nand2_1     34_03          not (write to ``STATUS``)
+``error_set_n``         nand2_1     25_02          not (error record waiting)
+``flag_hold_n``         nand2_1     34_02          not (flag and no clear)
+``flag_next``           nand2_1     29_03          next state of the flag
+flag register           sdfrbpq_1   29_11          ``u_core.u_regs.malformed_q``
+``flag_read``           and2_1      34_05          flag at ``STATUS``
+``read_bit_5_new_n``    nand2_1     29_02          not (read of ``STATUS`` with the flag)
+``read_bit_5_new``      nand2_1     30_02          new D of ``rdata_q[5]``
+``revision_read``       and2_1      29_05          read of ``REVISION``
+``read_bit_0_new``      or2_1       29_06          new D of ``rdata_q[0]``
+======================  ==========  =============  =========================================
+
+The spares come from groups 29, 30, 34 and 35, which stand around the
+register file in the north of the logic region, and from group 25 beside
+the sequencer's error registers. The flag
+register is clocked from ``clock_tap_45_leaf_0``, which drove 7 register
+file and engine registers, and reset by the register file's reset net. It
+stays off the scan chains with its scan inputs tied low, because joining a
+chain would change the chain order, the scan shift simulation and the
+tester notes for one register. The flag and its 18 gates are therefore not
+reached by scan. The inverter that drove ``rdata_q[5]`` stays in place with
+no load, since a metal-only fix cannot remove it.
+
+The addresses and the write bit come from the SPI domain and reach the core
+unsynchronized, as for every register. They are loaded on the same
+``spi_sck`` edge as the request toggle, and the constraints bound every path
+from ``spi_sck`` to ``core_clk`` to 7.5 ns, so they settle before the
+toggle's synchronizer gives its second edge. Both the clear and the read
+terms are gated by the pending request.
+
+The router laid 54 nets again with no violation: the 19 new nets, the 19
+tie nets of the used spares and 16 existing nets that gained or lost a pin. The
+longest new net is 388 um (``error_set_n``, from the sequencer to group 29),
+and the longest existing net that gained a pin is ``addr_q[1]`` at 428 um.
+The flow's timing of the whole chip is unchanged in every mode at both
+corners. The registers that the fix feeds keep the setup and hold slack
+below, in ns, in the functional mode with the flow's hold margin included.
+
+====================  ============  ============  ============  ============
+Endpoint              Setup slow    Setup slow    Hold fast     Hold fast
+                      before        after         before        after
+====================  ============  ============  ============  ============
+``rdata_q[0]``        3.334         2.439         0.250         0.438
+``rdata_q[5]``        3.216         2.393         0.265         0.445
+flag register         --            4.515         --            0.295
+====================  ============  ============  ============  ============
+
+The spares left for later fixes are listed below by cell.
+
+============================  =====  ====  ====
+Cell                          Stock  Used  Left
+============================  =====  ====  ====
+``sg13g2_inv_1``              120    0     120
+``sg13g2_nand2_1``            120    8     112
+``sg13g2_nor2_1``             60     3     57
+``sg13g2_and2_1``             60     2     58
+``sg13g2_or2_1``              60     2     58
+``sg13g2_xor2_1``             60     1     59
+``sg13g2_mux2_1``             60     2     58
+``sg13g2_buf_4``              60     0     60
+``sg13g2_sdfrbpq_1``          120    1     119
+total                         720    19    701
+============================  =====  ====  ====
