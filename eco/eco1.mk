@@ -158,3 +158,23 @@ $(ECO1_DIR)/mode_timing.rpt: $(ECO1_DIR)/metal_fix.odb eco/eco1/mode_timing.tcl
 
 .PHONY: eco1-timing
 eco1-timing: $(ECO1_DIR)/mode_timing.rpt
+
+# ----------------------------------------------------------------------------
+# Picture of the used spares
+# ----------------------------------------------------------------------------
+
+# The window holds the register file, the sequencer's error registers and
+# the five spare groups that the fix takes, in um.
+ECO1_PICTURE_AREA = 370 1370 790 1870
+
+$(PROJECT_DIR)/doc/eco1_spares.png: $(ECO1_DIR)/final.def $(PROJECT_DIR)/eco/eco1/spares_picture.tcl \
+                                   $(PROJECT_DIR)/scripts/png_palette.py
+	cd $(ECO1_DIR) && QT_QPA_PLATFORM=offscreen PICTURE=$(ECO1_DIR)/spares_full.png \
+	  PICTURE_AREA="$(ECO1_PICTURE_AREA)" \
+	  openroad -gui -no_init -exit $(PROJECT_DIR)/eco/eco1/spares_picture.tcl > $(ECO1_DIR)/spares_picture.log 2>&1 \
+	  || { tail -20 $(ECO1_DIR)/spares_picture.log; exit 1; }
+	grep "^Used spares: 19$$" $(ECO1_DIR)/spares_picture.log
+	$(PYTHON) $(PROJECT_DIR)/scripts/png_palette.py $(ECO1_DIR)/spares_full.png $@
+	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is 300 kB or more"; exit 1; }
+
+eco1-layout: $(PROJECT_DIR)/doc/eco1_spares.png

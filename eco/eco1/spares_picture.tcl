@@ -1,0 +1,46 @@
+# ==============================================================================
+# spares_picture.tcl
+# Used spares and their nets in the metal revision
+# ==============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/sg13g2_io.lef
+read_lef $platform/lef/bondpad_70x70.lef
+read_lef $srams/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+read_lef $srams/RM_IHPSG13_1P_256x16_c2_bm_bist.lef
+read_lef $srams/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+read_def final.def
+
+# Used spares in the first highlight group, the nets of the fix in the second
+# A used spare is one with a pin off its tie net.
+set used {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^spare_\d+_\d+_[a-z0-9_]+$} [$inst getName]] || [string match *_tie [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![string match *_low [$net getName]]} {
+      lappend used [$inst getName]
+      break
+    }
+  }
+}
+foreach name $used {
+  select -type Inst -name $name -highlight 0
+}
+select -type Net -name eco1_* -highlight 1
+select -type Net -name u_core.u_regs.malformed_q -highlight 1
+
+# The area around the register file and the sequencer that the fix joins.
+# Only the highlighted nets are drawn over the cell outlines, because every
+# other wire would hide them at this scale.
+set options [list -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option [list "Instances/Physical/Fill cell" false]]
+save_image -area $::env(PICTURE_AREA) -width 900 {*}$options $::env(PICTURE)
+puts "Used spares: [llength $used]"
