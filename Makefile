@@ -37,7 +37,7 @@ include tools/eco1_synth.mk
 
 # The order puts the cheap checks first, so a broken landing fails early.
 .PHONY: ci
-ci: lock function unit-tests layout check-targets early equiv
+ci: lock function eco1-function unit-tests layout check-targets early equiv
 
 .PHONY: lock
 lock:

@@ -549,8 +549,11 @@ read 1 in metal revision 1 until it is cleared.
 
 ``STATUS`` bit 5 records that the chip has answered a command with an
 ``ERROR`` record (section 4). A malformed command leaves the command FIFO at a
-``core_clk`` edge E, and its ``ERROR`` record waits in the core from E until
-the edge at which it enters the record queue, at least one cycle later. The
+``core_clk`` edge E, and its ``ERROR`` record waits in the sequencer from E
+until the edge at which the merge takes it into the queue ahead of the hit
+list, at least one cycle later. While the queue and the hit list are full,
+the record waits, and ``STATUS`` bit 4 reads 1, as it does from E until the
+record is taken. The
 flag is updated at every ``core_clk`` edge as follows, in this order:
 
 1. set, if an ``ERROR`` record waited in the cycle that ends at the edge, so
