@@ -27,6 +27,7 @@ include tools/pattern.mk
 include model/murphi/model.mk
 include formal/formal.mk
 include eco/eco1.mk
+include eco/base_layers.mk
 include tools/eco1_synth.mk
 
 .DEFAULT_GOAL := ci

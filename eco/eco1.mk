@@ -131,8 +131,11 @@ eco1-handoff: $(ECO1_FINAL) $(ECO1_DIR)/base_files.stamp
 eco1-signoff-run:
 	signoff run $(ECO1_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/kilsyth_eco1
 
+# The base layer check compares the revision's GDS with the base revision's,
+# so it runs in the base build's context.
 eco1-own-checks: $(ECO1_FINAL) $(ECO1_DIR)/base_files.stamp
-	$(ECO1_MAKE) -k scan-shift reset-x bist-gate check-clock-targets check-current
+	$(ECO1_MAKE) -k scan-shift reset-x bist-gate check-clock-targets check-current; \
+	  status=$$?; $(MAKE) --no-print-directory check-base-layers || exit 1; exit $$status
 
 # ----------------------------------------------------------------------------
 # Timing of every mode before and after the fix
