@@ -87,6 +87,8 @@ $(ECO1_DIR)/final.def: $(ECO1_DIR)/metal_fix.odb
 	cp $(ECO1_RESULTS)/6_final.v $(ECO1_DIR)/final.v
 	cp $(ECO1_RESULTS)/6_final.def $@
 
+$(ECO1_DIR)/final.odb $(ECO1_DIR)/final.v $(ECO1_DIR)/final.sdc: $(ECO1_DIR)/final.def ;
+
 # The seal ring and the fill are drawn as for the base revision, so the
 # fill's Activ and GatPoly, which follow the cell outlines, come out equal.
 $(ECO1_DIR)/final.gds: $(ECO1_DIR)/final.def $(LAYOUT_DIR)/final.gds
