@@ -628,3 +628,55 @@ reset                         the routed-netlist reset check runs with both
                               straps low and sends no SPI frame, and pulses
                               shorter than 100 ns were not simulated
 ============================  ===================================================
+
+9. Metal revision 1
+===================
+
+9.1 Identification
+------------------
+
+Metal revision 1 is built on the base layers of release 1.3 and differs from
+it only in its registers (interface specification, section 9.3). Firmware
+reads ``REVISION`` (0x07), which holds 0x0001 in metal revision 1 and reads 0
+in the base revision, since ``ID`` holds 0x4B42 in both. Firmware written for
+either revision must mask the reserved bits of ``STATUS``, because bit 5
+can read 1 in metal revision 1. The pins, the pad list, the bond map, the
+supplies and the pin timing of sections 1 to 5 are unchanged.
+
+9.2 Layers
+----------
+
+The layers that differ between the two revisions are listed below. Every
+other layer of the GDS is equal in both, as the XOR of the base layer check
+shows on every shape and text (release record 1.4).
+
+=========================  =======================================================
+Layers                     Content in the GDS
+=========================  =======================================================
+Metal1 to Metal5           wires, pins and fill (datatype 22)
+Via1 to Via4               vias
+=========================  =======================================================
+
+The layers below are equal in the two revisions. Of these, the marker,
+boundary and text layers (DigiBnd, SRAM, EdgeSeal, Substrate, TEXT, Recog,
+EXTBlock and prBoundary) carry no mask of their own.
+
+=========================  =======================================================
+Layers                     Content in the GDS
+=========================  =======================================================
+Activ, GatPoly             devices and fill
+Cont                       contacts
+NWell, pSD, ThickGateOx    wells and implants
+SalBlock                   salicide block
+TopVia1, TopMetal1         grid and pins
+TopVia2, TopMetal2         grid, pads, pins and fill
+Passiv, dfpad              pad openings
+=========================  =======================================================
+
+9.3 Hand-off views
+------------------
+
+The views of metal revision 1 are those of section 6, written by the same
+scripts from the revision's final database into ``build/eco1/handoff``.
+``make eco1-handoff`` writes them, and ``make signoff`` writes them after
+the fix.
