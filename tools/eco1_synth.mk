@@ -19,3 +19,15 @@ $(PROJECT_DIR)/build/eco1/synth.v: $(PROJECT_DIR)/build/eco1/synth.stamp
 
 .PHONY: eco1-synth
 eco1-synth: $(PROJECT_DIR)/build/eco1/synth.v
+
+# ----------------------------------------------------------------------------
+# Equivalence of the routed netlist with the patched RTL
+# ----------------------------------------------------------------------------
+
+# The equivalence job of the base revision runs on the revision's routed
+# netlist, with the patched RTL as the reference.
+.PHONY: eco1-equiv
+eco1-equiv: $(PROJECT_DIR)/build/eco1/synth.v $(PROJECT_DIR)/build/eco1/final.def
+	$(MAKE) --no-print-directory equiv BUILD_DIR=$(PROJECT_DIR)/build/eco1 \
+	  EQUIV_NETLIST=$(PROJECT_DIR)/build/eco1/final.v RTL_FILES="$(ECO1_RTL_FILES)" \
+	  -o $(PROJECT_DIR)/build/eco1/synth.v
