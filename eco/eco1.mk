@@ -137,7 +137,7 @@ eco1-signoff-run:
 # so it runs in the base build's context.
 eco1-own-checks: $(ECO1_FINAL) $(ECO1_DIR)/base_files.stamp
 	$(ECO1_MAKE) -k scan-shift reset-x bist-gate check-clock-targets check-current; \
-	  status=$$?; $(MAKE) --no-print-directory check-base-layers || exit 1; exit $$status
+	  status=$$?; $(MAKE) --no-print-directory -k check-base-layers eco1-equiv || exit 1; exit $$status
 
 # ----------------------------------------------------------------------------
 # Timing of every mode before and after the fix
