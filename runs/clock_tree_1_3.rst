@@ -181,8 +181,12 @@ bus-to-core paths (``u_hit_list.g_read_sync``, ``u_cmd_fifo.g_write_sync``)
 of the command FIFO 0.022 ns more pessimistic. Now the flow stands within
 0.002 to 0.006 ns of sign-off on every one. The remainder comes from the
 pad nets, which sign-off leaves without parasitics. The worst hold slack of
-these paths at sign-off rose from +0.0133 to +0.0548 ns. The scripts and
-reports of these sessions are not kept in the repository.
+these paths at sign-off rose from +0.0133 to +0.0548 ns. The scripts of
+these sessions were not kept. ``make hold-correlation`` now remakes the
+release 1.3 columns from a routed build and the sign-off run that read it
+(``flow/hold_correlation.tcl``), and on the rebuild of release 1.3 in the
+release 1.4 work it gave every one of the 45 figures above to 0.0001 ns.
+It sorts the rows by the sign-off slack of its own build.
 
 7. Power recovery
 =================
