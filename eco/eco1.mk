@@ -111,9 +111,15 @@ eco1-layout: $(ECO1_DIR)/final.gds
 
 # The checks and views of the base revision run again on the revision's
 # build folder, whose final files only this include may remake.
+# Every file that the base flow would make in the revision's folder is
+# marked old, so that no target started there can run a stage of the base
+# layout on it. Only the targets named below were run this way.
 ECO1_FINAL = $(addprefix $(ECO1_DIR)/final.,def odb v sdc gds)
+ECO1_KEPT  = $(ECO1_FINAL) $(addprefix $(ECO1_DIR)/,synth.v scan_chains.txt metal_fix.odb placed.def \
+               floorplan.odb place.odb legalized.odb clock_tree.odb global_route.odb routed.odb eco.odb \
+               base_files.stamp $(ECO1_BASE_FILES))
 ECO1_MAKE  = $(MAKE) --no-print-directory BUILD_DIR=$(ECO1_DIR) HANDOFF_DIR=$(ECO1_DIR)/handoff \
-               SIGNOFF_NAME=kilsyth_eco1 $(addprefix -o ,$(ECO1_FINAL))
+               SIGNOFF_NAME=kilsyth_eco1 $(addprefix -o ,$(ECO1_KEPT))
 
 # The figures report reads the base revision's stage logs, and the scan
 # check its chain list, which the fix leaves as they are.
