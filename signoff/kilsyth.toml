@@ -43,8 +43,8 @@ netlist = [
 
 # The kit's extra rules run on one thread each, and the deck of the n-well
 # rules alone takes about four hours on this die, so the run leaves them out
-# as a release does. The decks are run on their own, and the release
-# records give the outcome of each, which is not always clean or complete.
+# as a release does. The decks are run on their own, and each release
+# record gives their outcome, deck by deck.
 [decks]
 extra_rules = false
 
