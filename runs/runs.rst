@@ -67,6 +67,9 @@ rob-2        1d48808  clock tree       --       --       --       --        --  
 signoff-8    0c33640  sign-off         +0.16    0.0      +0.05    0         0     0.84 cells  release_1_3
 release-1.3  d7a8511  release          +0.16    0.0      +0.05    0         0     0.84 cells  release_1_3
 extra-drc-2  0c33640  extra DRC        --       --       --       --        n/f   --          release_1_3
+eco1-try     89628ae  sign-off         +0.16    0.0      +0.05    0         0     0.84 cells  release_1_4
+signoff-9    b6f2fb1  sign-off         +0.16    0.0      +0.05    0         0     0.84 cells  release_1_4
+eco1-9       b6f2fb1  sign-off         +0.16    0.0      +0.05    0         0     0.84 cells  release_1_4
 ===========  =======  ===============  =======  =======  =======  ========  ====  ==========  =================
 
 The DRC column of signoff-1 reads n/f because its DRC deck had not finished
@@ -132,3 +135,11 @@ in the same clone after pulling commit d7a8511, and passed.
 Extra-drc-2 ran the kit's extra rule decks alone on the GDS of signoff-8.
 Five of the six decks found no marker, and the n-well deck had not ended
 (n/f) when the run was stopped.
+Eco1-try ran the command on the first build of metal revision 1 in the
+project's folder, with the frozen bench, which the bench patch had not yet
+changed. Its layout checks passed (frozen, slack, electrical, grid, DRC and
+LVS among them) and its bench items failed, as the base revision's bench
+expects ``STATUS`` bit 5 and 0x07 to read 0. Signoff-9 is the closing run of
+commit b6f2fb1 from a clean checkout: it rebuilt release 1.3 and judged it
+(signoff-9) and the fix on it (eco1-9), and ``runs/signoff.csv`` holds the
+figures of both (release record release_1_4).

@@ -16,3 +16,20 @@ kilsyth,setup_slack_ns,0.160639
 kilsyth,synth_cells,35606
 kilsyth,timed_endpoints,69846
 kilsyth,wire_length_um,4.35684e+06
+kilsyth_eco1,bench_bist_cycles,17930
+kilsyth_eco1,bench_lookup_cycles,263
+kilsyth_eco1,bench_lookups_per_second,508388
+kilsyth_eco1,bench_write_cycles,520
+kilsyth_eco1,cell_area_um2,841789
+kilsyth_eco1,core_area_um2,3.18323e+06
+kilsyth_eco1,die_area_um2,6.07524e+06
+kilsyth_eco1,excepted_endpoints,10995
+kilsyth_eco1,exceptions,41
+kilsyth_eco1,hold_slack_ns,0.053956
+kilsyth_eco1,max_delays_ns,52.5
+kilsyth_eco1,period_ns,7.5
+kilsyth_eco1,power_mw,110.745
+kilsyth_eco1,setup_slack_ns,0.160639
+kilsyth_eco1,synth_cells,36239
+kilsyth_eco1,timed_endpoints,69852
+kilsyth_eco1,wire_length_um,4.3616e+06

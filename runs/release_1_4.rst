@@ -1,0 +1,184 @@
+=================
+Release 1.4 run
+=================
+
+1. Change
+=========
+
+Release 1.4 is metal revision 1 of the chip, built on the base layers of
+release 1.3 (commit d7a8511). It adds the malformed-command flag (``STATUS``
+bit 5, set by an error record and cleared by a write to ``STATUS``) and the
+``REVISION`` register at 0x07, as the interface specification, sections 3.2
+and 9.3, gives them. The frozen RTL, testbench, constraints and flow are
+unchanged and still build release 1.3. The RTL change (register file,
+sequencer and the hierarchy between them) and the bench change (reference
+model and three tests) are patches in ``eco/eco1``, which make applies to a
+copy, and the netlist change is a stage on release 1.3's final database
+(layout notes, section 9). The amendment and the plan were reviewed before
+the fix was run in full, and the review's cases M1 to M9 are in the design
+review table.
+
+2. Fix stage
+============
+
+The stage found its 15 tapped nets by structure, chose 19 spares in groups
+25, 29, 30, 34 and 35, rewired them and laid 54 nets again: the 19 new nets,
+the 19 tie nets of the used spares and 16 existing nets that gained or lost
+a pin. The router found no violation. Some of the stage's report lines are
+given below (the full list is in the layout notes, section 9.2).
+
+.. code-block:: text
+
+   ECO: tap read_now        _05192_
+   ECO: tap read_bit_5_n    _15305_
+   ECO: tap register_reset  net9848
+   ECO: tap register_clock   clock_tap_45_leaf_0_clock
+   ECO: gate error_set_n      sg13g2_nand2_1    spare_25_02_nand2_1    at   645.12  1430.73
+   ECO: gate malformed_q      sg13g2_sdfrbpq_1  spare_29_11_sdfrbpq_1  at   426.00  1631.07
+   ECO: gate read_bit_5_new   sg13g2_nand2_1    spare_30_02_nand2_1    at   645.12  1631.07
+   ECO: 54 nets to route again
+   ECO: net eco1_error_set_n                           2 pins    387.9 um
+   ECO: net u_core.u_spi.addr_q\[1\]                   9 pins    427.7 um
+
+The flow's timing of the whole chip in every mode, before and after the
+fix, is below (``build/eco1/mode_timing.rpt``, flow extraction, hold
+margin of the layout notes, section 6.11, included in the hold figures).
+Nothing moved by more than 1 ps.
+
+=====  ===============  ===============  ===============  ===============
+Mode   Setup slow,      Setup slow,      Hold fast,       Hold fast,
+       before           after            before           after
+=====  ===============  ===============  ===============  ===============
+func   +0.105 ns        +0.105 ns        +0.007 ns        +0.007 ns
+mbist  +0.105 ns        +0.105 ns        +0.007 ns        +0.007 ns
+shift  +0.104 ns        +0.104 ns        +0.007 ns        +0.007 ns
+=====  ===============  ===============  ===============  ===============
+
+The registers that the fix feeds keep at least +2.393 ns of setup at the
+slow corner and +0.295 ns of hold at the fast corner in every mode (layout
+notes, section 9.2).
+
+3. Sign-off runs
+================
+
+Signoff-9 built commit b6f2fb1 from a fresh clone with an empty
+build folder and ran ``make signoff JOBS=6 SIGNOFF_ARGS=--record``. It
+rebuilt release 1.3, made the fix, and ran the command on both levels,
+each followed by its own checks. The lock check is not applicable in a
+clone outside the project's own folder, and the figures of both levels
+were written to ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF PASS kilsyth: 28 passed; not applicable: lock, frozen, rebuilt,
+   levels, faults, record
+   SIGNOFF PASS kilsyth_eco1: 29 passed; not applicable: lock, rebuilt,
+   levels, faults, record
+
+The rebuilt base is release 1.3: its final DEF is byte-identical to the
+one built in the project's own folder from which the fix was developed, and
+its figures equal signoff-8's to the digits of the release 1.3 record
+(setup +0.161 ns, hold +0.054 ns, 111.07 mW, 16.68 mW, 841,789 um2,
+insertion 1.500 ns, skew 0.323 ns). The GDS of signoff-8 was not kept, so
+the base GDS itself was not compared with it. The fix was
+deterministic too: the two builds' final DEFs of the revision are
+byte-identical, and their GDS files have the same size and differ in
+2,658 bytes, those checked being the write dates of the library and cells.
+
+The own checks of both levels passed except the clock target check, which
+met 6 of its 8 targets on each, with the figures of release 1.3. On the
+revision, the scan flush passed on all 8 chains, as did the four-state reset
+check, the self-test runs with faults, the current density (worst 0.526 of
+the limit), the XOR of the base layers and the equivalence of the routed
+netlist with the patched RTL.
+
+The figures of the two levels are set side by side below. The power and the
+current density of the revision come from its own workload run, whose
+bench patch starts each test of a run from a chip reset.
+
+=================================  ===============  ===============
+Figure                             Release 1.3      Metal revision 1
+                                   (base level)
+=================================  ===============  ===============
+logic cells (size check)           34,134           34,823 (patched
+                                                    RTL synthesis)
+cell area                          841,789 um2      841,789 um2
+setup slack, worst                 +0.161 ns        +0.161 ns
+hold slack, worst                  +0.054 ns        +0.054 ns
+power, workload, fast corner       111.07 mW        110.75 mW
+clock network                      16.68 mW         16.67 mW
+static drop VDD, VSS               1.61%, 1.07%     1.61%, 1.07%
+current density, worst             0.526            0.527
+signal and clock wire              4.357 m,         4.362 m,
+                                   397,479 vias     397,608 vias
+lines and branches covered         99.30%, 98.43%   99.30%, 98.44%
+mutants, drawn and control         29 of 30, 19     29 of 30, 19
+                                   of 20            of 20
+=================================  ===============  ===============
+
+The mutants of the patched RTL left the same two survivors as the base, 30
+and 96 (``runs/random_start_and_survivors.rst``).
+
+4. Frozen and XOR
+=================
+
+The command's ``frozen`` check compared the revision's final DEF with
+release 1.3's. It keeps ``base_layers``, ``pins`` and ``outline`` and holds
+TopVia1, TopMetal1, TopVia2 and TopMetal2, and passed 7 of 7 items with 0
+cells added, removed, moved or resized and 54 nets rerouted. A first
+configuration listed Metal1 to Metal5 and Via1 to Via4 as the layers, in the
+belief that the list named the layers that may change. The command holds
+the layers listed, so each of those items failed on the rerouted nets, and
+the used spares under ``except`` failed as names that match no change (review
+cases M2 and M3).
+
+The base layer check XORed the revision's GDS with the base GDS on 200 um
+tiles and found every layer other than Metal1 to Metal5 and Via1 to Via4
+equal:
+
+.. code-block:: text
+
+   Activ 1/0                 6553624    6553624        0          0.000
+   GatPoly 5/0               4304886    4304886        0          0.000
+   NWell 31/0                1080201    1080201        0          0.000
+   TopMetal2 134/22            24127      24127        0          0.000
+   PASS base layers: 29 layers equal
+
+Its broken case added a 2 um square of Activ in the keep-out, which failed
+on Activ 1/0 alone, and the same square on Metal3, which passed.
+
+5. Extra design rules
+=====================
+
+The kit's extra rule decks are left out of both sign-off configurations.
+They run on their own with ``signoff run --only drc``, in configurations
+that differ from the project's in ``extra_rules = true`` and ``patience =
+18``: the n-well deck on the base GDS (this rebuild of release 1.3, started
+at 22:17 UTC), whose base layers the revision
+shares as the XOR shows, and the other five on the revision's GDS. Each run
+has its own output folder.
+
+On the base GDS the decks other than the n-well deck ended first, with no
+marker that counts. The run on the revision's GDS was started again at
+00:04 UTC with four jobs, because a first start with two jobs ran the
+extra rules as one deck, which would not have ended within the time left.
+The outcome of each deck is given below.
+
+6. Failed or not checked
+========================
+
+- The core_clk insertion delay and the SRAM lead of the lane 1 bank miss the
+  targets of release 1.3 on both levels and stay in ``signoff/pending``, as
+  the release allows.
+- The flag register stays off the scan chains, so the flag and its 18 gates
+  are not reached by scan. No scan pattern set exists for the chip in any
+  case.
+- The inverter that drove ``rdata_q[5]`` stays in place with no load.
+- The reference netlist for the revision's equivalence check is a fresh
+  synthesis of the patched RTL, which counts 34,823 logic cells against the
+  base's 34,134. The layout's cells are the base's, so the size check of the
+  revision judges that synthesis and not the layout.
+- The tester pattern replays and the bond map check were run on the base
+  level only. The fix changes no pin, pad or self-test logic.
+- The n-well deck on the base GDS and the five other extra decks on the
+  revision's GDS are reported in section 5 as far as they ended.
