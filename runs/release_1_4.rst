@@ -88,9 +88,11 @@ byte-identical, and their GDS files have the same size and differ in
 The own checks of both levels passed except the clock target check, which
 met 6 of its 8 targets on each, with the figures of release 1.3. On the
 revision, the scan flush passed on all 8 chains, as did the four-state reset
-check, the self-test runs with faults, the current density (worst 0.526 of
-the limit), the XOR of the base layers and the equivalence of the routed
-netlist with the patched RTL.
+check, the self-test runs with faults, the current density (worst 0.527 of
+the limit) and the XOR of the base layers. The equivalence of the routed
+netlist with the patched RTL joined the own checks after commit b6f2fb1.
+It was run on the same layout in the project's own build folder, where
+the equivalence checker found the two equivalent.
 
 The figures of the two levels are set side by side below. The power and the
 current density of the revision come from its own workload run, whose
