@@ -14,8 +14,10 @@ layout notes, section 6, was reviewed before its script was written by a
 reviewer who had no part in it, working from the requirements, the
 specification's clocking and floorplan sections and the plan, and its cases
 are listed as T1 to T8. The specification amendment and the spare-cell plan
-of metal revision 1 (layout notes, section 9) were reviewed the same way
-before the fix was run in full, and their cases are listed as M1 to M9.
+of metal revision 1 (layout notes, section 9) were reviewed the same way,
+with the first build of the fix and its timing log, before the bench patch,
+the sign-off configuration and the timing of every mode were written. Their
+cases are listed as M1 to M9.
 Each row below gives the failing case, its severity, the fix now in
 the specification (or the reason for none) and the test or run that covers it.
 

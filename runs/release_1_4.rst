@@ -14,9 +14,10 @@ unchanged and still build release 1.3. The RTL change (register file,
 sequencer and the hierarchy between them) and the bench change (reference
 model and three tests) are patches in ``eco/eco1``, which make applies to a
 copy, and the netlist change is a stage on release 1.3's final database
-(layout notes, section 9). The amendment and the plan were reviewed before
-the fix was run in full, and the review's cases M1 to M9 are in the design
-review table.
+(layout notes, section 9). The amendment and the plan were reviewed with
+the first build of the fix, before the bench patch and the sign-off
+configuration were finished, and the review's cases M1 to M9 are in the
+design review table.
 
 2. Fix stage
 ============
