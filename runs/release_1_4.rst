@@ -95,6 +95,29 @@ netlist with the patched RTL joined the own checks after commit b6f2fb1.
 It was run on the same layout in the project's own build folder, where
 the equivalence checker found the two equivalent.
 
+The release run pulled commit 2d312c4, which adds the documents, the
+figures of ``runs/signoff.csv``, the comment on the extra decks and the
+revision's equivalence check to its own checks, into the same clone and
+ran ``make signoff JOBS=6 SIGNOFF_ARGS=--release``. Every layout stage was
+up to date by its content stamps, so it judged the layouts of signoff-9
+with the release bars and ran the own checks on them again. It took 55
+minutes and ended as below.
+
+.. code-block:: text
+
+   SIGNOFF PASS kilsyth: 29 passed; not applicable: lock, frozen, rebuilt,
+   levels, faults
+   SIGNOFF PASS kilsyth_eco1: 30 passed; not applicable: lock, rebuilt,
+   levels, faults
+
+The ``record`` check held 19 main figures of each level to those of
+signoff-9 and passed on both. The own checks gave the results of signoff-9,
+the clock target check again with 6 of its 8 targets met on each level, so
+``make`` ended with an error for that check alone. The equivalence checker
+found the revision's routed netlist equivalent to the patched RTL. Release
+1.4 is therefore commit 2d312c4, signed off by the command on both levels,
+with the two clock targets of release 1.3 open.
+
 The figures of the two levels are set side by side below. The power and the
 current density of the revision come from its own workload run, whose
 bench patch starts each test of a run from a chip reset.

@@ -70,6 +70,8 @@ extra-drc-2  0c33640  extra DRC        --       --       --       --        n/f 
 eco1-try     89628ae  sign-off         +0.16    0.0      +0.05    0         0     0.84 cells  release_1_4
 signoff-9    b6f2fb1  sign-off         +0.16    0.0      +0.05    0         0     0.84 cells  release_1_4
 eco1-9       b6f2fb1  sign-off         +0.16    0.0      +0.05    0         0     0.84 cells  release_1_4
+release-1.4  2d312c4  release          +0.16    0.0      +0.05    0         0     0.84 cells  release_1_4
+extra-drc-3  b6f2fb1  extra DRC        --       --       --       --        0     --          release_1_4
 ===========  =======  ===============  =======  =======  =======  ========  ====  ==========  =================
 
 The DRC column of signoff-1 reads n/f because its DRC deck had not finished
@@ -143,3 +145,8 @@ expects ``STATUS`` bit 5 and 0x07 to read 0. Signoff-9 is the closing run of
 commit b6f2fb1 from a clean checkout: it rebuilt release 1.3 and judged it
 (signoff-9) and the fix on it (eco1-9), and ``runs/signoff.csv`` holds the
 figures of both (release record release_1_4).
+Release-1.4 judged the layouts of signoff-9 and eco1-9 with the command's
+release bars, in the same clone after pulling commit 2d312c4, and passed
+on both levels. Extra-drc-3 ran the kit's extra rule decks alone on the GDS
+of this session's rebuild of release 1.3 (the base layers of release 1.4),
+and all six ended with no marker, the n-well deck after 2 hours 4 minutes.
