@@ -71,7 +71,7 @@ eco1-try     89628ae  sign-off         +0.16    0.0      +0.05    0         0   
 signoff-9    b6f2fb1  sign-off         +0.16    0.0      +0.05    0         0     0.84 cells  release_1_4
 eco1-9       b6f2fb1  sign-off         +0.16    0.0      +0.05    0         0     0.84 cells  release_1_4
 release-1.4  2d312c4  release          +0.16    0.0      +0.05    0         0     0.84 cells  release_1_4
-extra-drc-3  b6f2fb1  extra DRC        --       --       --       --        0     --          release_1_4
+extra-drc-3  088d706  extra DRC        --       --       --       --        0     --          release_1_4
 ===========  =======  ===============  =======  =======  =======  ========  ====  ==========  =================
 
 The DRC column of signoff-1 reads n/f because its DRC deck had not finished
@@ -148,5 +148,6 @@ figures of both (release record release_1_4).
 Release-1.4 judged the layouts of signoff-9 and eco1-9 with the command's
 release bars, in the same clone after pulling commit 2d312c4, and passed
 on both levels. Extra-drc-3 ran the kit's extra rule decks alone on the GDS
-of this session's rebuild of release 1.3 (the base layers of release 1.4),
+of a rebuild of release 1.3 from commit 088d706, whose final DEF is
+byte-identical to signoff-9's (the base layers of release 1.4),
 and all six ended with no marker, the n-well deck after 2 hours 4 minutes.
