@@ -1208,10 +1208,11 @@ release and stand in ``signoff/pending`` under the clock target check
 (section 6.12). The tree did not reproduce within 0.05 ns of skew on the
 placement of release 1.0 (run record "Clock tree of release 1.3", section
 5). The kit's extra rule decks are left out of the sign-off configuration,
-because the deck of the n-well rules takes about four hours on one thread.
-In a run of their own on the layout of this release, five of the six ended
-with no marker and the n-well deck had not ended when the run was stopped
-(release record "Release 1.3 run", section 3). The fill is not read back into timing. The
+because the deck of the n-well rules takes two to four hours on one
+thread. In a run of their own on a rebuild of this layout, all six ended
+with no marker, and the five other than the n-well deck also ended with no
+marker on the layout of metal revision 1 (release record "Release 1.4 run",
+section 5). The fill is not read back into timing. The
 current density is static, from the mean power of the bench's workload run.
 
 9. Metal-only fixes

@@ -184,11 +184,36 @@ at 22:17 UTC), whose base layers the revision
 shares as the XOR shows, and the other five on the revision's GDS. Each run
 has its own output folder.
 
-On the base GDS the decks other than the n-well deck ended first, with no
-marker that counts. The run on the revision's GDS was started again at
-00:04 UTC with four jobs, because a first start with two jobs ran the
-extra rules as one deck, which would not have ended within the time left.
-The outcome of each deck is given below.
+The run on the revision's GDS was started again at 00:04 UTC with four
+jobs, because a first start with two jobs ran the extra rules as one deck,
+which would not have ended in time. The outcome of each deck is given
+below, with the times taken from the start and end of each deck's log and
+report. The base GDS is that of a rebuild of release 1.3 whose final DEF is
+byte-identical to signoff-9's, and its run ended ``PASS drc 3 of 3 items
+passed, 7718 s``.
+
+=====================  ====================  ====================  ====================
+Deck                   Rules                 Base GDS              Revision's GDS
+=====================  ====================  ====================  ====================
+main, front, back and  main rules            0 markers             0 markers
+wells
+density                density rules         0 markers             0 markers
+extra 0                NW.a and on: wells,   0 markers, 2 hours    running, see below  
+                       Activ, GatPoly,       4 minutes
+                       implants, contacts,
+                       devices, pads, seal
+                       ring and MIM
+extra 1, 2, 3          LU.a, LU.d, LU.d1     0 markers, 12 to 13   0 markers, 9 to 10
+                                             minutes each          minutes each
+extra 4                LU.c, LU.c1           0 markers, 1 hour 18  0 markers, 1 hour 14
+                                             minutes               minutes
+extra 5                M1.c and on           0 markers, 6 minutes  0 markers, 6 minutes
+=====================  ====================  ====================  ====================
+
+The 687 Pad.fR markers inside the pad cells, where a bond pad meets its
+pad cell, are not counted in either run, as in every release. The n-well
+rules are therefore checked with no marker on the base layers of release
+1.4, which the XOR shows to be those of the base GDS.
 
 6. Failed or not checked
 ========================
@@ -206,5 +231,6 @@ The outcome of each deck is given below.
   revision judges that synthesis and not the layout.
 - The tester pattern replays and the bond map check were run on the base
   level only. The fix changes no pin, pad or self-test logic.
-- The n-well deck on the base GDS and the five other extra decks on the
-  revision's GDS are reported in section 5 as far as they ended.
+- The n-well deck on the revision's GDS was still running when this record
+  was written. It is not needed for the revision, whose base layers are
+  those of the base GDS, where the deck ended clean.
