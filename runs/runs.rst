@@ -72,7 +72,7 @@ signoff-9    b6f2fb1  sign-off         +0.16    0.0      +0.05    0         0   
 eco1-9       b6f2fb1  sign-off         +0.16    0.0      +0.05    0         0     0.84 cells  release_1_4
 release-1.4  2d312c4  release          +0.16    0.0      +0.05    0         0     0.84 cells  release_1_4
 extra-drc-3  088d706  extra DRC        --       --       --       --        0     --          release_1_4
-extra-drc-4  b6f2fb1  extra DRC        --       --       --       --        0     --          release_1_4
+extra-drc-4  89628ae  extra DRC        --       --       --       --        0     --          release_1_4
 ===========  =======  ===============  =======  =======  =======  ========  ====  ==========  =================
 
 The DRC column of signoff-1 reads n/f because its DRC deck had not finished
@@ -153,6 +153,6 @@ of a rebuild of release 1.3 from commit 088d706, whose final DEF is
 byte-identical to signoff-9's (the base layers of release 1.4),
 and all six ended with no marker, the n-well deck after 2 hours 4 minutes.
 Extra-drc-4 ran the same decks on the GDS of metal revision 1 from the
-project's own build of commit b6f2fb1, whose final DEF is byte-identical
+project's own build of commit 89628ae, whose final DEF is byte-identical
 to eco1-9's. The five decks other than the n-well deck ended with no
 marker, and the n-well deck was still running when the table was written.
