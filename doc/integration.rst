@@ -597,8 +597,7 @@ extra design rules            the kit's extra decks are left out in the release
                               configurations, because the n-well deck alone takes
                               two to four hours. Run on their own, all six ended
                               with no marker on the layouts of releases 1.1 and
-                              1.3, and the five other than the n-well deck on
-                              metal revision 1
+                              1.3 and of metal revision 1
 memories and pad cells        black boxes in DRC and LVS. The 687 Pad.fR
                               markers where a bond pad meets its pad cell are
                               not counted

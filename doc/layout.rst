@@ -1210,9 +1210,8 @@ placement of release 1.0 (run record "Clock tree of release 1.3", section
 5). The kit's extra rule decks are left out of the sign-off configuration,
 because the deck of the n-well rules takes two to four hours on one
 thread. In a run of their own on a rebuild of this layout, all six ended
-with no marker, and the five other than the n-well deck also ended with no
-marker on the layout of metal revision 1 (release record "Release 1.4 run",
-section 5). The fill is not read back into timing. The
+with no marker, as did all six on the layout of metal revision 1 (release
+record "Release 1.4 run", section 5). The fill is not read back into timing. The
 current density is static, from the mean power of the bench's workload run.
 
 9. Metal-only fixes

@@ -189,8 +189,9 @@ jobs, because a first start with two jobs ran the extra rules as one deck,
 which would not have ended in time. The outcome of each deck is given
 below, with the times taken from the start and end of each deck's log and
 report. The base GDS is that of a rebuild of release 1.3 whose final DEF is
-byte-identical to signoff-9's, and its run ended ``PASS drc 3 of 3 items
-passed, 7718 s``.
+byte-identical to signoff-9's, and the revision's GDS that of the
+project's own build, whose final DEF is byte-identical to eco1-9's. The
+runs ended ``PASS drc 3 of 3 items passed`` in 7,718 s and 7,793 s.
 
 =====================  ====================  ====================  ====================
 Deck                   Rules                 Base GDS              Revision's GDS
@@ -198,8 +199,8 @@ Deck                   Rules                 Base GDS              Revision's GD
 main, front, back and  main rules            0 markers             0 markers
 wells
 density                density rules         0 markers             0 markers
-extra 0                NW.a and on: wells,   0 markers, 2 hours    running, see below  
-                       Activ, GatPoly,       4 minutes
+extra 0                NW.a and on: wells,   0 markers, 2 hours    0 markers, 2 hours
+                       Activ, GatPoly,       4 minutes             5 minutes
                        implants, contacts,
                        devices, pads, seal
                        ring and MIM
@@ -211,9 +212,8 @@ extra 5                M1.c and on           0 markers, 6 minutes  0 markers, 6 
 =====================  ====================  ====================  ====================
 
 The 687 Pad.fR markers inside the pad cells, where a bond pad meets its
-pad cell, are not counted in either run, as in every release. The n-well
-rules are therefore checked with no marker on the base layers of release
-1.4, which the XOR shows to be those of the base GDS.
+pad cell, are not counted in either run, as in every release. Every extra
+deck therefore ended with no marker on both layouts of release 1.4.
 
 6. Failed or not checked
 ========================
@@ -231,6 +231,3 @@ rules are therefore checked with no marker on the base layers of release
   revision judges that synthesis and not the layout.
 - The tester pattern replays and the bond map check were run on the base
   level only. The fix changes no pin, pad or self-test logic.
-- The n-well deck on the revision's GDS was still running when this record
-  was written. It is not needed for the revision, whose base layers are
-  those of the base GDS, where the deck ended clean.

@@ -154,5 +154,5 @@ byte-identical to signoff-9's (the base layers of release 1.4),
 and all six ended with no marker, the n-well deck after 2 hours 4 minutes.
 Extra-drc-4 ran the same decks on the GDS of metal revision 1 from the
 project's own build of commit 89628ae, whose final DEF is byte-identical
-to eco1-9's. The five decks other than the n-well deck ended with no
-marker, and the n-well deck was still running when the table was written.
+to eco1-9's. All six ended with no marker, the n-well deck after 2 hours
+5 minutes.
