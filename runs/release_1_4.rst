@@ -118,6 +118,20 @@ found the revision's routed netlist equivalent to the patched RTL. Release
 1.4 is therefore commit 2d312c4, signed off by the command on both levels,
 with the two clock targets of release 1.3 open.
 
+Both runs used version 1.6d of the sign-off command, as the first line of
+each level's log gives. The final DEFs that they judged have the SHA-256
+digests below, and the project's own build of the same commit gave the
+same two files. The GDS files hold their write dates, so their digests
+differ from build to build, and their content is held by the command's
+``frozen`` check and the base layer XOR.
+
+=================  ==================================================================
+Level              Final DEF, SHA-256
+=================  ==================================================================
+``kilsyth``        ``d55c3e2f856b7f2000106167fa78abe72197980eea63ef389504240579db81af``
+``kilsyth_eco1``   ``fc2a19b66383f3a9475995ee352727e4533d7c7a5879e3d597689c4f03660fb4``
+=================  ==================================================================
+
 The figures of the two levels are set side by side below. The power and the
 current density of the revision come from its own workload run, whose
 bench patch starts each test of a run from a chip reset.
