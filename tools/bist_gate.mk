@@ -17,6 +17,7 @@ KIT_REF         ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 BIST_NETLIST    ?= $(BUILD_DIR)/final.v
 BIST_GATE_OUT   ?= $(PROJECT_DIR)/build/bist_gate
 BIST_SEED       ?= 1
+BIST_FILES      ?= tb/gate_bist/files.f
 
 BIST_CASES      := fault-free \
                    rotation-0 rotation-1 rotation-2 rotation-3 rotation-4 rotation-5 \
@@ -30,7 +31,7 @@ BIST_BAD_MEMORY := 3
 # The kit cell models carry zero delays only, so specify blocks are left out.
 # The bench's SRAM models take the macro names in place of the kit's own.
 BIST_GATE_SIM = $(SIM_POPPY) sim --timescale 1ns/1ps --seed $(BIST_SEED) --threads 4 -nospecify \
-                  -f tb/gate_bist/files.f \
+                  -f $(BIST_FILES) \
                   $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                   $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                   $(BIST_NETLIST) --top gate_bist_tb
