@@ -17,7 +17,7 @@ if {$mode eq "func"} {
 }
 set_propagated_clock [all_clocks]
 source [file dirname [info script]]/hold_margin.tcl
-set_hold_margin [file dirname [info script]]/../constraints/$mode.sdc
+set_hold_margin $::env(RESULTS_DIR)/eco_$mode.sdc
 source [file dirname [info script]]/cut_resistance.tcl
 set block [ord::get_db_block]
 

@@ -69,14 +69,19 @@ route-figures-broken: $(ROUTE_FIGURES)
 # ------------------------------------------------------------------------------
 .PHONY: check-clock-targets check-clock-targets-broken
 
+# A derived level with a tree of its own passes its targets and a broken case
+# written one step past them.
+CLOCK_TARGETS        ?=
+CLOCK_TARGETS_BROKEN ?= $(PROJECT_DIR)/tests/cases/clock_targets/broken_route_figures.rpt
+
 check-clock-targets: $(ROUTE_FIGURES) check-clock-targets-broken
-	$(PYTHON) $(PROJECT_DIR)/scripts/check_clock_targets.py --report $(ROUTE_FIGURES)
+	$(PYTHON) $(PROJECT_DIR)/scripts/check_clock_targets.py --report $(ROUTE_FIGURES) $(CLOCK_TARGETS)
 
 # The broken case misses every target and must fail on each.
 check-clock-targets-broken:
 	@mkdir -p $(LAYOUT_DIR)
 	@if $(PYTHON) $(PROJECT_DIR)/scripts/check_clock_targets.py \
-	     --report $(PROJECT_DIR)/tests/cases/clock_targets/broken_route_figures.rpt \
+	     --report $(CLOCK_TARGETS_BROKEN) $(CLOCK_TARGETS) \
 	     > $(LAYOUT_DIR)/clock_targets_broken.log 2>&1; then \
 	  cat $(LAYOUT_DIR)/clock_targets_broken.log; echo "The broken case passed the clock target check"; exit 1; fi
 	@cat $(LAYOUT_DIR)/clock_targets_broken.log
@@ -90,9 +95,9 @@ check-clock-targets-broken:
 # ------------------------------------------------------------------------------
 # Buffers and clock nets are coloured by their level in each tree, with the
 # macros and the keep-out outlined.
-clock-picture: $(PROJECT_DIR)/doc/clock_trees.png
+clock-picture: $(CLOCK_PICTURE)
 
-$(PROJECT_DIR)/doc/clock_trees.png: $(LAYOUT_DIR)/final.def $(PROJECT_DIR)/flow/clock_picture.tcl \
+$(CLOCK_PICTURE): $(LAYOUT_DIR)/final.def $(PROJECT_DIR)/flow/clock_picture.tcl \
                                    $(PROJECT_DIR)/scripts/clock_picture.py $(PROJECT_DIR)/scripts/png_palette.py
 	cd $(LAYOUT_DIR) && QT_QPA_PLATFORM=offscreen CLOCK_PICTURE_DATA=$(LAYOUT_DIR)/clock_picture.txt \
 	  openroad -no_init -exit $(PROJECT_DIR)/flow/clock_picture.tcl > $(LAYOUT_DIR)/clock_picture.log 2>&1 \

@@ -14,7 +14,12 @@ PYTHON        ?= python3
 BUILD_DIR     ?= $(PROJECT_DIR)/build/kilsyth
 LAYOUT_DIR    := $(abspath $(BUILD_DIR))
 SYNTH_NETLIST ?= $(LAYOUT_DIR)/synth.v
-FLOW_SDC      ?= $(PROJECT_DIR)/constraints/func.sdc
+CONSTRAINTS_DIR ?= $(PROJECT_DIR)/constraints
+FLOW_SDC      ?= $(CONSTRAINTS_DIR)/func.sdc
+
+# A derived level passes its own settings, which include the base ones.
+FLOW_CONFIG   ?= $(PROJECT_DIR)/flow/config.mk
+FLOW_CONFIG_FILES ?= $(FLOW_CONFIG)
 
 ORFS_WORK     := $(LAYOUT_DIR)/orfs
 ORFS_RESULTS  := $(ORFS_WORK)/results/ihp-sg13g2/kilsyth/base
@@ -22,15 +27,15 @@ ORFS_LOGS     := $(ORFS_WORK)/logs/ihp-sg13g2/kilsyth/base
 ORFS_REPORTS  := $(ORFS_WORK)/reports/ihp-sg13g2/kilsyth/base
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-         DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+         DESIGN_CONFIG=$(FLOW_CONFIG) \
          WORK_HOME=$(ORFS_WORK) \
          OPENROAD_EXE=$(PNR_EXE) \
          NUM_CORES=$(NUM_CORES) \
          SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
          SDC_FILE=$(FLOW_SDC)
 
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC) \
-                   $(addprefix $(PROJECT_DIR)/flow/,config.mk floorplan.tcl tracks.tcl \
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_CONFIG_FILES) \
+                   $(addprefix $(PROJECT_DIR)/flow/,floorplan.tcl tracks.tcl \
                      scan_swap.tcl macros.tcl keepout.tcl spare_cells.tcl pdn.tcl \
                      check_floorplan.tcl)
 PLACE_INPUTS     = $(LAYOUT_DIR)/floorplan.odb \
@@ -49,7 +54,7 @@ ECO_INPUTS       = $(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed.sdc \
                    $(addprefix $(PROJECT_DIR)/flow/,eco.tcl scan_timing.tcl hold_margin.tcl stage_timing.tcl \
                      cut_resistance.tcl power_recovery.tcl) \
                    $(PROJECT_DIR)/scripts/spef_scale.py \
-                   $(addprefix $(PROJECT_DIR)/constraints/,func.sdc mbist.sdc shift.sdc)
+                   $(addprefix $(CONSTRAINTS_DIR)/,func.sdc mbist.sdc shift.sdc)
 FINISH_INPUTS    = $(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/eco.sdc $(PROJECT_DIR)/flow/ports.tcl
 GDS_INPUTS       = $(LAYOUT_DIR)/final.def \
                    $(addprefix $(PROJECT_DIR)/flow/,fill.py flatten_extras.py)
@@ -73,7 +78,7 @@ $(LAYOUT_DIR)/%.inputs: FORCE
 	@echo "$(PNR_EXE)" >> $@.new
 	@$(if $(SECTIONS_$*),awk -v titles="$(SECTIONS_$*)" \
 	  '/^# -+$$/ && before ~ /^# -+$$/ && last ~ /^# / { on = match(substr(last, 3), "^(" titles ")$$") } \
-	   on { print } { before = last; last = $$0 }' $(PROJECT_DIR)/flow/config.mk >> $@.new)
+	   on { print } { before = last; last = $$0 }' $(FLOW_CONFIG_FILES) >> $@.new)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 INPUTS_floorplan = $(FLOORPLAN_INPUTS)
@@ -137,9 +142,14 @@ $(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/place.inputs
 # ------------------------------------------------------------------------------
 # Placed layout: DEF, netlist, floorplan report and picture
 # ------------------------------------------------------------------------------
-layout: $(LAYOUT_DIR)/placed.def $(PROJECT_DIR)/doc/layout.png
+# A derived level names its own pictures.
+LAYOUT_PICTURE ?= $(PROJECT_DIR)/doc/layout.png
+ROUTED_PICTURE ?= $(PROJECT_DIR)/doc/routed.png
+CLOCK_PICTURE  ?= $(PROJECT_DIR)/doc/clock_trees.png
 
-SPARE_PREFIX = $(word 4,$(shell grep -E '^export SPARE_PREFIX' $(PROJECT_DIR)/flow/config.mk))
+layout: $(LAYOUT_DIR)/placed.def $(LAYOUT_PICTURE)
+
+SPARE_PREFIX = $(word 4,$(shell grep -hE '^export SPARE_PREFIX' $(FLOW_CONFIG_FILES) | tail -1))
 
 $(LAYOUT_DIR)/placed.def: $(LAYOUT_DIR)/export.inputs
 	cd $(LAYOUT_DIR) && $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) \
@@ -153,7 +163,7 @@ $(LAYOUT_DIR)/placed.def: $(LAYOUT_DIR)/export.inputs
 
 # The viewer writes full color, which for this picture is four times the size
 # of an indexed PNG, so the picture is rewritten with a palette.
-$(PROJECT_DIR)/doc/layout.png: $(LAYOUT_DIR)/placed.def $(PROJECT_DIR)/flow/picture.tcl \
+$(LAYOUT_PICTURE): $(LAYOUT_DIR)/placed.def $(PROJECT_DIR)/flow/picture.tcl \
                               $(PROJECT_DIR)/scripts/png_palette.py
 	cd $(LAYOUT_DIR) && QT_QPA_PLATFORM=offscreen PICTURE=$(LAYOUT_DIR)/layout_full.png \
 	  openroad -no_init -exit $(PROJECT_DIR)/flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
@@ -234,7 +244,7 @@ $(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco.inputs
 	cp $(LAYOUT_DIR)/routed.sdc $(ORFS_RESULTS)/5_route.sdc
 	mkdir -p $(LAYOUT_DIR)/logs
 	for mode in $(ECO_MODES); do \
-	  cp $(PROJECT_DIR)/constraints/$$mode.sdc $(ORFS_RESULTS)/eco_$$mode.sdc && \
+	  cp $(CONSTRAINTS_DIR)/$$mode.sdc $(ORFS_RESULTS)/eco_$$mode.sdc && \
 	  ECO_MODE=$$mode $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$mode \
 	    > /dev/null && \
 	  cp $(ORFS_LOGS)/5_4_eco_$$mode.log $(LAYOUT_DIR)/logs/ || exit 1; \
@@ -268,12 +278,12 @@ $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/finish.inputs
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_SCRIPTS = $(KIT_KLAYOUT)/tech/scripts
 KIT_ENV     = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT)
-DIE_SIDE    = $(word 3,$(shell grep -E '^export DIE_AREA' $(PROJECT_DIR)/flow/config.mk | cut -d= -f2))
+DIE_SIDE    = $(word 3,$(shell grep -hE '^export DIE_AREA' $(FLOW_CONFIG_FILES) | tail -1 | cut -d= -f2))
 
 # The keep-out is the 200 um square at the core's south-west corner, as
 # flow/keepout.tcl draws it.
 KEEP_OUT    = $(shell awk '/^export CORE_AREA/ { print $$4, $$5, $$4 + 200, $$5 + 200 }' \
-                $(PROJECT_DIR)/flow/config.mk)
+                $(FLOW_CONFIG_FILES))
 
 gds: $(LAYOUT_DIR)/final.gds
 
@@ -294,9 +304,9 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.inputs
 # ------------------------------------------------------------------------------
 # Routed layout: GDS and picture
 # ------------------------------------------------------------------------------
-route: $(LAYOUT_DIR)/final.gds $(PROJECT_DIR)/doc/routed.png $(PROJECT_DIR)/doc/clock_trees.png
+route: $(LAYOUT_DIR)/final.gds $(ROUTED_PICTURE) $(CLOCK_PICTURE)
 
-$(PROJECT_DIR)/doc/routed.png: $(LAYOUT_DIR)/final.def $(PROJECT_DIR)/flow/routed_picture.tcl \
+$(ROUTED_PICTURE): $(LAYOUT_DIR)/final.def $(PROJECT_DIR)/flow/routed_picture.tcl \
                               $(PROJECT_DIR)/scripts/png_palette.py
 	cd $(LAYOUT_DIR) && QT_QPA_PLATFORM=offscreen PICTURE=$(LAYOUT_DIR)/routed_full.png \
 	  openroad -no_init -exit $(PROJECT_DIR)/flow/routed_picture.tcl > $(LAYOUT_DIR)/routed_picture.log 2>&1 \

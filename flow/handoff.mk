@@ -76,12 +76,12 @@ $(HANDOFF)/%.inputs: FORCE
 
 HANDOFF_INPUTS_routed  = $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 HANDOFF_INPUTS_session = $(HANDOFF)/routed.inputs $(PROJECT_DIR)/flow/handoff.tcl $(LIBS_slow_1p08V_125C) \
-                         $(foreach mode,$(HANDOFF_MODES),$(PROJECT_DIR)/constraints/$(mode).sdc)
+                         $(foreach mode,$(HANDOFF_MODES),$(CONSTRAINTS_DIR)/$(mode).sdc)
 HANDOFF_INPUTS_spef    = $(HANDOFF)/routed.inputs $(PROJECT_DIR)/flow/handoff_spef.tcl \
                          $(HANDOFF_LEFS) $(HANDOFF_RULES)
 HANDOFF_INPUTS_pads    = $(HANDOFF)/routed.inputs $(PROJECT_DIR)/scripts/pad_list.py $(PAD_LEFS)
 LIBERTY_INPUTS         = $(HANDOFF)/spef.inputs $(PROJECT_DIR)/flow/handoff_liberty.tcl \
-                         $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/scripts/liberty_supply.py
+                         $(CONSTRAINTS_DIR)/func.sdc $(PROJECT_DIR)/scripts/liberty_supply.py
 HANDOFF_INPUTS_slow_1p08V_125C = $(LIBERTY_INPUTS) $(LIBS_slow_1p08V_125C)
 HANDOFF_INPUTS_typ_1p20V_25C   = $(LIBERTY_INPUTS) $(LIBS_typ_1p20V_25C)
 HANDOFF_INPUTS_fast_1p32V_m40C = $(LIBERTY_INPUTS) $(LIBS_fast_1p32V_m40C)
@@ -105,7 +105,7 @@ $(VIEW).gds: $(HANDOFF)/routed.inputs
 $(SESSION_VIEWS) &: $(HANDOFF)/session.inputs
 	rm -f $(SESSION_VIEWS)
 	cd $(HANDOFF) && HANDOFF_DIR=$(HANDOFF) HANDOFF_DB=$(LAYOUT_DIR)/final.odb \
-	  HANDOFF_LIBS="$(LIBS_slow_1p08V_125C)" HANDOFF_MODES="$(HANDOFF_MODES)" PROJECT_DIR=$(PROJECT_DIR) \
+	  HANDOFF_LIBS="$(LIBS_slow_1p08V_125C)" HANDOFF_MODES="$(HANDOFF_MODES)" PROJECT_DIR=$(PROJECT_DIR) CONSTRAINTS_DIR=$(CONSTRAINTS_DIR) \
 	  $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) $(PROJECT_DIR)/flow/handoff.tcl \
 	  > $(HANDOFF)/session.log 2>&1 || { tail -20 $(HANDOFF)/session.log; exit 1; }
 	@$(call check_constraints,$(HANDOFF)/session.log)
@@ -134,7 +134,7 @@ $(SPEF_VIEWS) &: $(HANDOFF)/spef.inputs
 $(VIEW)_%.lib: $(HANDOFF)/%.inputs $(SPEF_VIEWS)
 	rm -f $@
 	cd $(HANDOFF) && HANDOFF_DIR=$(HANDOFF) HANDOFF_DB=$(LAYOUT_DIR)/final.odb HANDOFF_CORNER=$* \
-	  HANDOFF_LIBS="$(LIBS_$*)" HANDOFF_SPEF=$(VIEW)_$(RC_$*).spef PROJECT_DIR=$(PROJECT_DIR) \
+	  HANDOFF_LIBS="$(LIBS_$*)" HANDOFF_SPEF=$(VIEW)_$(RC_$*).spef PROJECT_DIR=$(PROJECT_DIR) CONSTRAINTS_DIR=$(CONSTRAINTS_DIR) \
 	  $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) $(PROJECT_DIR)/flow/handoff_liberty.tcl \
 	  > $(HANDOFF)/liberty_$*.log 2>&1 || { tail -20 $(HANDOFF)/liberty_$*.log; exit 1; }
 	@$(call check_constraints,$(HANDOFF)/liberty_$*.log)

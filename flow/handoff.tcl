@@ -33,7 +33,7 @@ write_verilog -include_pwr_gnd -remove_cells $physical_only $out/kilsyth_top.pg.
 # ------------------------------------------------------------------------------
 foreach mode $::env(HANDOFF_MODES) {
   set_mode $mode
-  read_sdc $::env(PROJECT_DIR)/constraints/$mode.sdc
+  read_sdc $::env(CONSTRAINTS_DIR)/$mode.sdc
   set_propagated_clock [all_clocks]
   write_sdc $out/kilsyth_top_$mode.sdc
 }

@@ -16,7 +16,7 @@ read_spef $::env(HANDOFF_SPEF)
 # The committed constraints name no library in set_driving_cell, so the board
 # drivers come from this corner's cells. The SDC that the flow writes names
 # the slow library and must not be read here.
-read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
+read_sdc $::env(CONSTRAINTS_DIR)/func.sdc
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name kilsyth_top_$corner -cell_name kilsyth_top \

@@ -50,7 +50,17 @@ def read_report(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", required=True)
+
+    # A derived level with a tree of its own gives its own targets
+    parser.add_argument("--insertion", type=float, default=CORE_CLOCK_INSERTION_NS)
+    parser.add_argument("--skew", type=float, default=CORE_CLOCK_SKEW_NS)
+    parser.add_argument("--sram-lead", type=float, nargs=2, default=SRAM_LEAD_NS)
+    parser.add_argument("--core-levels", type=int, default=TREE_LEVELS["core_clk"])
     arguments = parser.parse_args()
+    insertion_bound = arguments.insertion
+    skew_bound = arguments.skew
+    lead_bounds = tuple(arguments.sram_lead)
+    tree_levels = dict(TREE_LEVELS, core_clk=arguments.core_levels)
 
     try:
         cells, clocks = read_report(arguments.report)
@@ -74,19 +84,19 @@ def main():
     core = clocks["core_clk"]
     judge("core_clk buffers", str(core["buffers"]), core["buffers"] <= CORE_CLOCK_BUFFERS,
           "at most %d" % CORE_CLOCK_BUFFERS)
-    judge("core_clk skew", "%.3f ns" % core["skew"], core["skew"] <= CORE_CLOCK_SKEW_NS,
-          "at most %.2f ns" % CORE_CLOCK_SKEW_NS)
+    judge("core_clk skew", "%.3f ns" % core["skew"], core["skew"] <= skew_bound,
+          "at most %.2f ns" % skew_bound)
     insertion = core["mean"] - core["pad"]
-    judge("core_clk insertion", "%.3f ns" % insertion, insertion <= CORE_CLOCK_INSERTION_NS,
-          "at most %.2f ns" % CORE_CLOCK_INSERTION_NS)
+    judge("core_clk insertion", "%.3f ns" % insertion, insertion <= insertion_bound,
+          "at most %.2f ns" % insertion_bound)
     if "lead" not in core:
         print("ERROR no SRAM lead for core_clk")
         return 1
     low, high = core["lead"]
     judge("SRAM clock lead", "%.3f to %.3f ns" % (low, high),
-          SRAM_LEAD_NS[0] <= low and high <= SRAM_LEAD_NS[1],
-          "%.1f to %.1f ns" % SRAM_LEAD_NS)
-    for clock, levels in TREE_LEVELS.items():
+          lead_bounds[0] <= low and high <= lead_bounds[1],
+          "%.1f to %.1f ns" % lead_bounds)
+    for clock, levels in tree_levels.items():
         judge("%s levels" % clock, str(clocks[clock]["levels"]), clocks[clock]["levels"] <= levels,
               "at most %d" % levels)
     judge("hold buffers", str(cells["hold buffers"]), cells["hold buffers"] <= HOLD_BUFFERS,
