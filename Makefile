@@ -29,6 +29,8 @@ include formal/formal.mk
 include eco/eco1.mk
 include eco/base_layers.mk
 include tools/eco1_synth.mk
+include tools/kilsyth_150_synth.mk
+include flow/kilsyth_150.mk
 
 .DEFAULT_GOAL := ci
 
@@ -38,7 +40,8 @@ include tools/eco1_synth.mk
 
 # The order puts the cheap checks first, so a broken landing fails early.
 .PHONY: ci
-ci: lock function eco1-function unit-tests layout check-targets early equiv
+ci: lock function eco1-function g150-function unit-tests layout check-targets early equiv \
+    g150-early g150-check-targets g150-equiv
 
 .PHONY: lock
 lock:
@@ -71,11 +74,12 @@ unit-tests: unit-ports unit-alloc unit-engine unit-bist reset-x-rtl bench-random
 # self-test with injected faults on the routed netlist, the replays of the
 # tester's self-test pattern, the floorplan and scan targets, and the current
 # density of the grid from the run's own currents. The hand-off views are
-# written from the same routed database. Metal revision 1 is then judged on
-# its own database in the same way.
+# written from the same routed database. Metal revision 1 and the 150 MHz
+# grade are then judged on their own databases in the same way.
 .PHONY: signoff signoff-run own-checks
-signoff: route layout handoff eco1-layout eco1-synth eco1-handoff
-	$(MAKE) --no-print-directory -k signoff-run own-checks eco1-signoff-run eco1-own-checks
+signoff: route layout handoff eco1-layout eco1-synth eco1-handoff g150-layout g150-handoff
+	$(MAKE) --no-print-directory -k signoff-run own-checks eco1-signoff-run eco1-own-checks \
+	  g150-signoff-run g150-own-checks
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.

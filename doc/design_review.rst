@@ -17,7 +17,13 @@ are listed as T1 to T8. The specification amendment and the spare-cell plan
 of metal revision 1 (layout notes, section 9) were reviewed the same way,
 with the first build of the fix and its timing log, before the bench patch,
 the sign-off configuration and the timing of every mode were written. Their
-cases are listed as M1 to M9.
+cases are listed as M1 to M9. The plan of the 150 MHz grade (specification,
+section 10) was reviewed by a reviewer who had no part in it, working from
+the requirements, the specification and the grade's limits. The plan went
+to the reviewer after the grade's first synthesis and placement trial, and
+the findings came back while the first trial of its clock tree and routing
+ran, before any layout setting was chosen from that trial. Its cases are
+listed as G1 to G7.
 Each row below gives the failing case, its severity, the fix now in
 the specification (or the reason for none) and the test or run that covers it.
 
@@ -441,3 +447,38 @@ the specification (or the reason for none) and the test or run that covers it.
      - minor
      - A metal-only fix cannot remove it. It is listed in the release record.
      - structure of the metal revision
+   * - G1
+     - The register budget at 6.667 ns left out skew and counted 0.05 ns of derate on the clock branches, where registers under different arms of the H have about 1.0 ns each below the centre buffer. With 0.31 ns of skew, 0.10 ns of derate and 0.39 ns of setup at a slow data slew the path may take 5.4 ns, not 5.8 ns, and a 30-gate chain misses by 0.66 ns.
+     - serious
+     - Section 10.2 gives the budget of 5.4 ns. The grade is synthesized against the constraints' period as the chip was, because its first layout met setup at global routing with 0.20 ns and at sign-off, which time every path with its own skew and derate.
+     - slack of ``kilsyth_150`` at sign-off, every mode and corner
+   * - G2
+     - The lower end of the lead window, 0.5 ns, leaves the SRAM data pins short of hold at the slow corner: 1.06 ns of hold at a realistic clock slew needs a lead of 0.71 ns, and 560 data pins would be padded.
+     - serious
+     - Section 10.3 derives the grade's window as 0.6 to 1.1 ns from the address hold and the read data hold at the fast corner. Data pins below 0.71 ns of lead are padded by the repair, which the hold buffer target bounds.
+     - clock target check of the grade (SRAM lead, hold buffers), hold at sign-off
+   * - G3
+     - The read bound was given as -0.51 ns for -0.50 ns, the 5.29 ns clock-to-output named no slew or load, the table's setup row also moves with the period, and the port B read in self-test was not worked out (about 0.40 ns left for wire at 6.667 ns).
+     - minor
+     - Section 10.3 corrects the figures and adds the port B read.
+     - ``mbist`` slack of ``kilsyth_150`` at sign-off
+   * - G4
+     - The insertion target of 1.65 ns kept 3% over the planned sum, left out the clock gate, and followed from no budget. In self-test the bus tree reaches its registers about 0.6 ns before the core tree.
+     - minor
+     - Section 10.4 derives the target from the derate below the common point (1.80 ns), counts the gate, and names the skew that section 10.2 budgets. The paths between the bus and core trees in self-test are timed in the ``mbist`` mode.
+     - clock target check of the grade, ``mbist`` slack at sign-off
+   * - G5
+     - Power, static drop and current density were scaled from metal revision 1's netlist, which the grade does not use, with a margin of 1.4 mW, and the current density was given outside Metal1 only.
+     - minor
+     - Section 10.6 calls the figures an estimate, adds the Metal1 rails, and leaves the judgement to the grade's own sign-off run.
+     - power and IR of ``kilsyth_150`` at sign-off, current density check of the grade
+   * - G6
+     - The 16 mA output pads drive 10 pF, above their ``max_capacitance`` of 2.1 pF at the slow corner.
+     - minor
+     - As on the chip: within the delay tables, with the reason in the sign-off configuration. Section 10.1 states it.
+     - electrical check of ``kilsyth_150`` at sign-off
+   * - G7
+     - The result bus sends a record in 160 ns whatever the core clock, so 562,500 lookups per second hold only for answers of up to 11 records, and a stream read with a read-ahead reaches 563,900 per second.
+     - minor
+     - Section 10.1 states both. The rate is measured on the bench's workload.
+     - bench figure ``lookups_per_second`` of ``kilsyth_150``

@@ -470,3 +470,173 @@ cleared by ``spi_cs_n`` marks the start of a frame and releases that clear on
 the frame's first rising edge, because ``spi_cs_n`` may change as late as the
 falling edge that clocks the MISO register. The SPI link
 is point-to-point as a result (interface specification, section 9.4).
+
+10. 150 MHz grade
+=================
+
+10.1 Scope
+----------
+
+The grade ``kilsyth_150`` is the chip with ``core_clk`` at 150 MHz (6.667 ns)
+in the functional and self-test modes. It keeps the die of 2,464.80 um, the
+pad ring, bond map, package, keep-out, the eight lanes and the ten SRAMs of
+the chip, and has the function of metal revision 1: the frozen RTL with the
+revision's patch, so ``REVISION`` reads 0x0001 and the malformed-command flag
+is present. It is a mask set of its own, so its cells, the floorplan inside
+the core, the clock tree and the routing are its own. The clocks of the
+other modes and domains and every pin budget stay as in section 3.
+
+The grade's clocks are listed below.
+
+==============  ============  ============  ============
+Clock           func          mbist         shift
+==============  ============  ============  ============
+``core_clk``    6.667 ns      6.667 ns      40 ns
+``bus_clk``     20 ns         core_clk      --
+``spi_sck``     50 ns         50 ns         core_clk
+==============  ============  ============  ============
+
+A lookup still takes at most 263 cycles and a write 520, so the back-to-back
+hit rate of section 5.3 becomes 570,000 to 584,000 lookups per second, and
+the self-test of 17,930 cycles ends 119.5 us after ``rst_n`` is released.
+A stream read with a read-ahead takes 266 cycles (563,900 per second). The
+result port still sends a record in 160 ns, so a sustained rate of 562,500
+lookups per second holds only while a lookup answers with at most 11
+records, against 12 at 133 MHz. The specification's lookup rate for the
+grade is at least 562,500 per second, measured on the bench's workload.
+The output pads drive the 10 pF board load as on the chip, above the kit's
+``max_capacitance`` of the 16 mA pads (2.1 pF at the slow corner) but within
+their delay tables, and the sign-off configuration gives that reason.
+
+10.2 Register paths
+-------------------
+
+At the slow corner a path between two scan flops in different quarters of
+the tree (section 10.4) has the period less 0.2 ns of setup uncertainty,
+up to 0.31 ns of skew, about 0.10 ns of derate on the 1.0 ns of clock branch
+below the centre buffer on each side, and the setup of ``sg13g2_sdfrbpq_1``,
+which is 0.39 ns at the 0.3 ns data slew of a long chain. With the 5% late
+derate on the data path, the path itself may take
+(6.667 - 0.2 - 0.31 - 0.10 - 0.39) / 1.05 = 5.4 ns, against 6.2 ns at
+7.5 ns. Less 0.45 ns of clock-to-output, that is about 25 gates of 0.2 ns.
+Paths inside one region share the tree down to their region buffer or tap
+and keep about 0.3 ns more.
+
+The routed database of release 1.3, timed at 6.667 ns, misses setup at
+1,082 endpoints of the slow corner, worst by 0.893 ns, and meets hold
+everywhere. The misses are compare chains of up to 30 gates in the lanes,
+the allocator and the sequencer, and the sequencer's broadcast to the 64-bit
+write-back registers of all lanes, whose delay is two thirds wire. The run
+record "150 MHz speed grade", section 1, gives the table by class. The
+grade is therefore synthesized against 6.667 ns, and the broadcast is left
+to placement and repair, which buffer it along the channels.
+
+10.3 SRAM read path and lead window
+-----------------------------------
+
+The bounds on the lead of the SRAM clock branch (section 5.5) are worked
+out again below for 6.667 ns, at the slow corner unless stated, with the
+figures of the kit's SRAM Liberty.
+
+The clock-to-output of 5.29 ns is the table's value at 0.19 ns of clock
+slew and 0.034 pF of load.
+
+=================================  ===================================  ============  ============
+Bound                              From                                 7.5 ns        6.667 ns
+=================================  ===================================  ============  ============
+read data into ``capture_q``       5.29 x 1.05 + 0.31 + 0.2 + 0.1       lead above    lead above
+                                   ns against the period and lead       -1.34 ns      -0.50 ns
+address hold at the SRAM           0.92 ns at 0.11 ns of clock slew,    lead above    lead above
+                                   0.05 ns of uncertainty, about 0.4    0.57 ns       0.57 ns
+                                   ns of flop and wire
+data hold at the SRAM              1.06 ns, as above                    lead above    lead above
+                                                                        0.71 ns       0.71 ns
+read data hold at ``capture_q``    1.85 x 0.95 ns at the fast corner    lead below    lead below
+                                                                        about 1.65    about 1.65
+                                                                        ns            ns
+write and enable setup at the      0.85 ns setup, 0.2 ns uncertainty,   lead below    lead below
+SRAM                               0.65 ns of flop and wire             5.7 ns        4.9 ns
+=================================  ===================================  ============  ============
+
+The read bound and the setup bound at the SRAM move with the period, and
+neither binds. The grade's lead window is 0.6 to 1.1 ns. Its lower end is
+the address hold, so that no address pin needs a hold buffer, and the data
+pins of a bank whose lead is below 0.71 ns get hold buffers from the repair,
+as on the chip. Its upper end keeps 0.55 ns from the read data hold at the
+fast corner. With a lead of 0.6 ns the wire from the SRAM pins to
+``capture_q`` has about 1.1 ns, against 1.9 ns at 7.5 ns.
+
+Hit-list port B is read on the bus tree in self-test, which has no early
+branch. Its clock-to-output is about 0.10 ns above the banks', so
+5.39 x 1.05 + 0.61 = 6.27 ns leaves about 0.40 ns for the wire to the result
+port's capture register at 6.667 ns, against 1.23 ns at 7.5 ns.
+
+10.4 Clock tree top
+-------------------
+
+The chip's tree drives each region buffer from a root of its own beside the
+north pad, so the trunks run up to 2,100 um and their routed delay exceeded
+the placement estimates that the balance fits by 0.1 to 0.3 ns. The grade's
+top is a trunk from the pad buffer to a centre buffer in the middle of the
+region buffers, and an H of four arm buffers, each at the middle of a
+quarter of the region buffers. The roots stand at their arm and drive
+trunks of at most about 700 um to their region buffers, so every region's
+wire is short and of about equal length, and paths between regions share the
+tree down to the centre or an arm. The levels below the roots are those of
+the chip. The planned insertion delay is the sum below.
+
+=============================================  ==========
+Part                                           Delay (ns)
+=============================================  ==========
+pad net and pad buffer                         0.15
+trunk of about 1,000 um to the centre buffer   0.25
+centre buffer with four arms                   0.20
+arm buffer with its roots                      0.15
+root with its trunk of up to 700 um            0.20
+region buffer with 8 taps                      0.22
+tap with 8 leaves                              0.18
+leaf with its 8 clock pins and their wire      0.25
+=============================================  ==========
+
+The sum is 1.60 ns with seven buffers from the pad to a register, against
+1.30 ns planned and 1.500 ns measured for the chip's six. A lane clock gate
+takes the place of a region buffer and is about 0.1 ns slower, which the
+balance takes out of the ungated branches.
+
+The insertion delay itself binds no budget. The shift-mode pins keep
+several nanoseconds at 1.85 ns, and what the tree costs the register paths
+is the derate on the part below the common point of two registers. On the
+chip's tree that part is about 1.2 ns for registers in different regions,
+because they share only the pad buffer and a root buffer. Under the H they
+share about 0.6 ns down to the centre buffer, so an insertion delay of up to
+1.80 ns costs them no more derate than the chip's tree did. The grade's
+targets are therefore an insertion delay of at most 1.80 ns, a skew of at
+most 0.31 ns (the figure that section 10.2 budgets), the lead window of
+section 10.3, and at most 7, 4 and 5 buffer levels on ``core_clk``,
+``bus_clk`` and ``spi_sck``. In self-test ``core_clk`` also reaches the bus
+domain through its multiplexer and four levels of its own, about 0.6 ns
+earlier than the core registers, and the paths between the two trees are
+timed in the ``mbist`` mode.
+
+10.5 Crossings
+--------------
+
+The crossings and their structures are those of section 3.2. Every bound
+in the constraints that was one core period becomes 6.667 ns, and the
+bound on ``bist_done`` and ``bist_fail`` becomes two core periods. The
+synchronizers' first stages see a core period of 6.667 ns, so their
+resolution time is 0.83 ns shorter than at 7.5 ns.
+
+10.6 Power, static drop and current density
+-------------------------------------------
+
+Nearly all of the chip's workload power is dynamic, so it scales with the
+clock. Metal revision 1 drew 110.75 mW at the fast corner, of which the
+clock network 16.67 mW, which at 150 MHz gives about 124.6 mW and 18.8 mW
+against the grade's goals of 126 mW and 19.7 mW. The margin of 1.4 mW is
+about 5 pF switched each cycle, so the estimate only shows that the goals
+are within reach, and the grade's own netlist and activity are judged at
+sign-off. The static drop of 1.61% and the worst grid current densities of
+the chip's sign-off layout (0.178 of the kit's limit on the Metal1 rails,
+0.268 on the other layers) scale in the same way to about 1.8%, 0.20 and
+0.30, against 3% and 1.

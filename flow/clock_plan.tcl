@@ -432,25 +432,81 @@ proc place_trunk {block name from_x from_y points input} {
 set feeds {}
 set pad_buffers 0
 set region_buffers 0
-foreach pad_group [split_group $region_groups 8] {
-  set pad_buffer_net [place_buffer $block $::env(CLOCK_ROOT_BUFFER) clock_root_buffer_$pad_buffers $pad_x $root_y $pad_net]
-  incr pad_buffers
-  foreach region_group $pad_group {
+if {[info exists ::env(CLOCK_TOP)] && $::env(CLOCK_TOP) eq "h"} {
+
+  # Trunk and H
+  # Each region group is entered at its region buffer, or for a lane channel
+  # at the channel's mouth in the corridor. The pad buffer drives a trunk to
+  # a centre buffer at the middle of the entries, which drives an arm buffer
+  # at the middle of each quarter of them. A root stands beside its arm, or
+  # at the mouth of its channel, so that no trunk has to find its own way
+  # round the free map into a channel.
+  set entries {}
+  foreach region_group $region_groups {
     lassign $region_group region_x region_y region group
-    set trunk_x $pad_x
+    set entry_x $region_x
     if {[regexp {^channel ([0-9]+)$} $region -> index]} {
-      set trunk_x [expr {[lindex $::channels $index 0] - $::env(CLOCK_CORRIDOR) * $dbu}]
+      set entry_x [expr {[lindex $::channels $index 0] - $::env(CLOCK_CORRIDOR) * $dbu}]
     }
-    set input [place_buffer $block $::env(CLOCK_ROOT_BUFFER) clock_root_$region_buffers \
-      $trunk_x $root_y $pad_buffer_net]
-    set input [place_trunk $block clock_region_$region_buffers $trunk_x $root_y \
-      [list [list $region_x $region_y]] $input]
-    set region_net [place_buffer $block $::env(CLOCK_TRUNK_BUFFER) \
-      clock_region_$region_buffers $region_x $region_y $input]
-    lappend feeds [list $region_x $region_y $region $input $region_net]
-    incr region_buffers
-    foreach item $group {
-      build_tap $block $region_net [lindex $item 2]
+    lappend entries [list $entry_x $region_y $region_group]
+  }
+  lassign [centroid $entries] centre_x centre_y
+  set input [place_trunk $block clock_centre $pad_x $root_y [list [list $centre_x $centre_y]] $pad_net]
+  set centre_net [place_buffer $block $::env(CLOCK_ROOT_BUFFER) clock_centre $centre_x $centre_y $input]
+  incr pad_buffers
+  set arms 0
+  foreach arm_group [split_parts $entries 4] {
+    lassign [centroid $arm_group] arm_x arm_y
+    set input [place_trunk $block clock_arm_$arms $centre_x $centre_y [list [list $arm_x $arm_y]] $centre_net]
+    set arm_net [place_buffer $block $::env(CLOCK_ROOT_BUFFER) clock_arm_$arms $arm_x $arm_y $input]
+    incr arms
+    if {[llength $arm_group] > 7} {
+      utl::error FLW 716 "Arm $arms drives [llength $arm_group] roots, more than 7"
+    }
+    foreach entry $arm_group {
+      lassign $entry entry_x entry_y region_group
+      lassign $region_group region_x region_y region group
+      set at_x $arm_x
+      set at_y $arm_y
+      if {$entry_x != $region_x} {
+        set at_x $entry_x
+        set at_y $entry_y
+      }
+      set input [place_buffer $block $::env(CLOCK_ROOT_BUFFER) clock_root_$region_buffers \
+        $at_x $at_y $arm_net]
+      set input [place_trunk $block clock_region_$region_buffers $at_x $at_y \
+        [list [list $region_x $region_y]] $input]
+      set region_net [place_buffer $block $::env(CLOCK_TRUNK_BUFFER) \
+        clock_region_$region_buffers $region_x $region_y $input]
+      lappend feeds [list $region_x $region_y $region $input $region_net]
+      incr region_buffers
+      foreach item $group {
+        build_tap $block $region_net [lindex $item 2]
+      }
+    }
+  }
+  puts "core_clk H: centre at ([expr {$centre_x / $dbu}], [expr {$centre_y / $dbu}]) um, $arms arms"
+} else {
+  foreach pad_group [split_group $region_groups 8] {
+    set pad_buffer_net [place_buffer $block $::env(CLOCK_ROOT_BUFFER) clock_root_buffer_$pad_buffers $pad_x $root_y $pad_net]
+    incr pad_buffers
+    foreach region_group $pad_group {
+      lassign $region_group region_x region_y region group
+      set trunk_x $pad_x
+      if {[regexp {^channel ([0-9]+)$} $region -> index]} {
+        set trunk_x [expr {[lindex $::channels $index 0] - $::env(CLOCK_CORRIDOR) * $dbu}]
+      }
+      set input [place_buffer $block $::env(CLOCK_ROOT_BUFFER) clock_root_$region_buffers \
+        $trunk_x $root_y $pad_buffer_net]
+      set input [place_trunk $block clock_region_$region_buffers $trunk_x $root_y \
+        [list [list $region_x $region_y]] $input]
+      set region_net [place_buffer $block $::env(CLOCK_TRUNK_BUFFER) \
+        clock_region_$region_buffers $region_x $region_y $input]
+      lappend feeds [list $region_x $region_y $region $input $region_net]
+      incr region_buffers
+      foreach item $group {
+        build_tap $block $region_net [lindex $item 2]
+      }
     }
   }
 }
