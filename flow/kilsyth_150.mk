@@ -95,7 +95,31 @@ $(G150_BIST_DIR)/files.f: $(PROJECT_DIR)/tb/gate_bist/files.f $(PROJECT_DIR)/tb/
 
 g150-own-checks: $(G150_BIST_DIR)/files.f
 	$(G150_MAKE) BIST_FILES=$(G150_BIST_DIR)/files.f -k \
-	  scan-shift reset-x bist-gate check-targets check-clock-targets check-bond-map check-current
+	  scan-shift reset-x bist-gate check-targets check-clock-targets check-bond-map check-current; \
+	  status=$$?; $(MAKE) --no-print-directory g150-pattern || exit 1; exit $$status
+
+# ------------------------------------------------------------------------------
+# Tester pattern
+# ------------------------------------------------------------------------------
+# The chip's pattern is generated and replayed on the grade's routed netlist
+# by the chip's benches, which run at 7.5 ns without delays. The vectors
+# count cycles, so the grade's pattern is a copy for a tester cycle of
+# 6.667 ns, written only if the SPI and output timing hold at that cycle. A
+# cycle of 6.0 ns must fail that check.
+G150_PATTERN_OUT := $(G150_DIR)/pattern
+G150_OUTPUT_BOUND := 13.333
+
+.PHONY: g150-pattern
+g150-pattern:
+	$(G150_MAKE) PATTERN_OUT=$(G150_PATTERN_OUT) pattern
+	$(PYTHON) $(PROJECT_DIR)/scripts/bist_pattern.py retime $(G150_PATTERN_OUT)/kilsyth_bist.pat \
+	  $(G150_PATTERN_OUT)/kilsyth_150_bist.pat --period $(G150_PERIOD) --output-bound $(G150_OUTPUT_BOUND)
+	@if $(PYTHON) $(PROJECT_DIR)/scripts/bist_pattern.py retime $(G150_PATTERN_OUT)/kilsyth_bist.pat \
+	     $(G150_PATTERN_OUT)/broken.pat --period 6.0 --output-bound 12.0 > $(G150_PATTERN_OUT)/broken.log 2>&1; then \
+	  cat $(G150_PATTERN_OUT)/broken.log; echo "The pattern was retimed to 6.0 ns"; exit 1; fi
+	@grep -q "^FAIL spi_sck period" $(G150_PATTERN_OUT)/broken.log \
+	  || { cat $(G150_PATTERN_OUT)/broken.log; echo "The 6.0 ns cycle did not fail on the spi_sck period"; exit 1; }
+	@echo "g150-pattern: the 6.0 ns cycle failed as it must"
 
 # Any stage or check of the chip's flow on the grade's build, for example
 # g150-do-clock-tree

@@ -147,8 +147,8 @@ def build_sequence():
 # Pattern files
 # ============================================================================
 
-def write_pattern(path, rows, name):
-    lines = [HEADER.format(name=name, period=PERIOD_NS, inputs=" ".join(INPUTS),
+def write_pattern(path, rows, name, period=PERIOD_NS):
+    lines = [HEADER.format(name=name, period=period, inputs=" ".join(INPUTS),
                            outputs=" ".join(OUTPUTS))]
     start = 0
     while start < len(rows):
@@ -335,6 +335,44 @@ def flip(args):
 
 
 # ============================================================================
+# Copy for another tester cycle
+# ============================================================================
+
+# The vectors count cycles, so a faster grade runs them unchanged at its own
+# period while the SPI and output timing of the interface specification
+# still hold there. Times in ns, the strobe 0.5 ns before the cycle ends.
+SPI_PERIOD_MIN  = 50.0
+SPI_SETUP_MIN   = 10.0
+SPI_SELECT_MIN  = 25.0
+SPI_GAP_MIN     = 100.0
+MISO_VALID_MAX  = 20.0
+STROBE_BEFORE   = 0.5
+
+
+def retime(args):
+    rows = read_pattern(args.pattern)
+    period = args.period
+    rules = [
+        ("spi_sck period", 2 * SPI_PHASE * period, SPI_PERIOD_MIN),
+        ("spi_mosi setup and hold", SPI_PHASE * period, SPI_SETUP_MIN),
+        ("spi_cs_n to and from spi_sck", SPI_PHASE * period, SPI_SELECT_MIN),
+        ("spi_cs_n high between frames", SPI_GAP * period, SPI_GAP_MIN),
+        ("spi_miso compare after its edge", MISO_SETTLE * period + period - STROBE_BEFORE, MISO_VALID_MAX),
+        ("output compare after its edge", OUTPUT_LAG * period, args.output_bound),
+    ]
+    failed = 0
+    for name, value, least in rules:
+        passed = value >= least - 1e-6
+        failed += not passed
+        print(f"{'PASS' if passed else 'FAIL'} {name:32s} {value:7.2f} ns, at least {least:.2f} ns")
+    if failed:
+        raise PatternError(f"{failed} timing rules fail at a tester cycle of {period} ns")
+    write_pattern(args.output, rows, Path(args.output).name, period)
+    print(f"retime: {len(rows)} cycles of {period} ns in {args.output}")
+    return 0
+
+
+# ============================================================================
 # Verdicts of the replays that must fail
 # ============================================================================
 
@@ -480,6 +518,13 @@ def main():
     command.add_argument("--pin", default="spi_miso")
     command.add_argument("--label", default="BIST_CYCLES data 0")
     command.set_defaults(run=flip)
+
+    command = commands.add_parser("retime", help="copy for another tester cycle")
+    command.add_argument("pattern", type=Path)
+    command.add_argument("output", type=Path)
+    command.add_argument("--period", type=float, required=True)
+    command.add_argument("--output-bound", type=float, required=True)
+    command.set_defaults(run=retime)
 
     command = commands.add_parser("expect-flip", help="verdict of the replay of the flipped copy")
     command.add_argument("folder", type=Path)
