@@ -470,7 +470,7 @@ the specification (or the reason for none) and the test or run that covers it.
    * - G5
      - Power, static drop and current density were scaled from metal revision 1's netlist, which the grade does not use, with a margin of 1.4 mW, and the current density was given outside Metal1 only.
      - minor
-     - Section 10.6 calls the figures an estimate, adds the Metal1 rails, and leaves the judgement to the grade's own sign-off run.
+     - Section 10.6 calls the figures an estimate, takes the current density from the Metal1 rails of release 1.3, and leaves the judgement to the grade's own sign-off run.
      - power and IR of ``kilsyth_150`` at sign-off, current density check of the grade
    * - G6
      - The 16 mA output pads drive 10 pF, above their ``max_capacitance`` of 2.1 pF at the slow corner.

@@ -680,3 +680,79 @@ The views of metal revision 1 are those of section 6, written by the same
 scripts from the revision's final database into ``build/eco1/handoff``.
 ``make eco1-handoff`` writes them, and ``make signoff`` writes them after
 the fix.
+
+10. 150 MHz grade
+=================
+
+10.1 Identification
+-------------------
+
+The 150 MHz grade has the function, registers, pins, pad list, bond map,
+package and supplies of metal revision 1 (section 9), so ``REVISION`` reads
+0x0001 in both and firmware cannot tell them apart. A board knows the
+grade from the part it is built with, and must not run a part of the
+133 MHz grade at 150 MHz. A part of the 150 MHz grade may run at 133 MHz,
+since setup slack only grows with the period, hold does not depend on it,
+and its constraints bound every crossing to 6.667 ns, tighter than the
+chip's 7.5 ns. That rests on static timing alone: the grade's netlist was
+simulated at 133 MHz only in the zero-delay tester pattern runs of section
+10.3.
+
+10.2 Clocks
+-----------
+
+``core_clk`` runs at 150 MHz (6.667 ns) in operation and in self-test,
+with a 50% duty cycle and the same 0.2 ns of setup uncertainty for the
+jitter of its source, and at 25 MHz during scan shift. ``bus_clk``,
+``spi_sck`` and every pin budget of section 4 are unchanged. In the grade's
+sign-off run the mean clock arrival at the registers, from the pin at the
+slow corner, was 2.02 ns for ``core_clk``, 1.49 ns for ``bus_clk`` and
+1.27 ns for ``spi_sck``. The core clock tree is deeper than the chip's (an
+H of seven buffer levels, layout notes section 10.3), which the hand-off
+Liberty views carry in their pin timing.
+
+10.3 Memory self-test at 150 MHz
+--------------------------------
+
+The tester sequence is that of section 7, cycle for cycle, with a tester
+cycle of 6.667 ns. ``bist_done`` and ``bist_fail`` are bounded to two core
+periods (13.333 ns), which is again two tester cycles, so the self-test
+window of section 7.3 keeps its cycle numbers. On the grade's routed
+netlist the self-test took 17,930 cycles from the release of ``rst_n``
+(119.5 us at 150 MHz), and ``BIST_CYCLES`` read 17,926. The whole pattern
+of 21,602 cycles takes 144.0 us.
+
+``make g150-pattern`` generates the pattern from the grade's routed
+netlist with the chip's benches, replays it there (the plain replay
+passes, one flipped bit and the injected faults fail as they must), and
+writes ``build/kilsyth_150/pattern/kilsyth_150_bist.pat``, the same
+vectors with a period of 6.667 ns. That copy is written only if the timing
+of the interface specification, section 9.2, still holds at the new cycle,
+as listed below. The strobe stays 0.5 ns before the end of the cycle, at
+6.167 ns, and ``core_clk`` is high from 3.333 to 6.667 ns.
+
+=================================================  ========  ===========
+Parameter                                          Pattern   Required
+=================================================  ========  ===========
+``spi_sck`` period                                 53.3 ns   50 ns min
+``spi_mosi`` setup and hold to a rising edge       26.7 ns   10 ns min
+``spi_cs_n`` fall to the first rising edge         26.7 ns   25 ns min
+last falling edge to ``spi_cs_n`` rise             26.7 ns   25 ns min
+``spi_cs_n`` high between frames                   106.7 ns  100 ns min
+falling edge to the first ``spi_miso`` compare     26.2 ns   20 ns min
+output compare after a ``core_clk`` edge           13.3 ns   13.333 ns
+=================================================  ========  ===========
+
+The benches that generate and replay the pattern run at 7.5 ns without
+delays, so the pattern at 6.667 ns was not replayed in a simulation. Its
+timing rests on the table above and on the grade's static timing.
+
+10.4 Hand-off views
+-------------------
+
+The grade's views are those of section 6, written by the same scripts from
+its final database, with its own constraints, into
+``build/kilsyth_150/handoff``. ``make g150-handoff`` writes them, and
+``make signoff`` writes them with the grade's layout. The SDC views carry
+the grade's periods, and the bond map is that of section 1, which
+``make g150-do-check-bond-map`` compares with the grade's layout.

@@ -1350,3 +1350,113 @@ Cell                          Stock  Used  Left
 ``sg13g2_sdfrbpq_1``          120    1     119
 total                         720    19    701
 ============================  =====  ====  ====
+
+10. 150 MHz grade
+=================
+
+10.1 What differs
+-----------------
+
+The grade ``kilsyth_150`` is laid out by the stages of sections 1 to 7 in
+a build folder of its own, with ``flow/config_150.mk``, which includes the
+chip's settings and sets again only what the faster clock moves. The
+differences from the 133 MHz layout are listed below.
+
+====================  ==================================  ==================================
+Item                  Chip (releases 1.3 and 1.4)         Grade
+====================  ==================================  ==================================
+RTL                   frozen RTL (metal revision 1 adds   metal revision 1's patched RTL
+                      its patch by spare cells)
+synthesis             against 7.5 ns                      against 6.667 ns
+                                                          (``tools/synth_150.tcl``)
+constraints           ``constraints/``                    ``constraints/kilsyth_150/``, every
+                                                          period-derived bound worked out
+                                                          again
+top of the core_clk   roots beside the pad, trunks of up  trunk to a centre buffer and an H
+tree                  to 2,100 um                         of four arms (section 10.3)
+clock tree targets    insertion 1.45 ns, skew 0.35 ns,    insertion 1.80 ns, skew 0.31 ns,
+                      SRAM lead 0.5 to 1.0 ns             SRAM lead 0.6 to 1.1 ns
+pictures              ``doc/layout.png``,                 ``doc/layout_150.png``, routed
+                      ``doc/routed.png``                  and clock pictures in the build
+                                                          folder
+====================  ==================================  ==================================
+
+Everything else is the chip's: the die, the core, the pads and bond map,
+the macro placement script and so the macro positions, the keep-out, the
+grid, the spare cells, scan, placement density, routing layers and
+adjustments, and the ECO's margins. The scripts of the chip serve both,
+and each setting that the grade adds has the chip's behaviour as its
+default, so a rebuild of release 1.3 still gives its final DEF byte for
+byte.
+
+10.2 Floorplan
+--------------
+
+The run record "150 MHz speed grade", section 1, timed release 1.3's
+layout at 6.667 ns and grouped its 1,082 failing endpoints by class. The
+misses were logic depth (compare chains of up to 30 gates, the allocator
+and the sequencer) and the sequencer's broadcast to the write-back
+registers of all lanes. That broadcast spans the bank column, which no
+move of the macros or channels inside the core shortens, so the floorplan
+is the chip's. Synthesis at 6.667 ns took the logic depth out, and
+placement and repair buffered the broadcast. At placement the grade read
+-0.014 ns of setup with ideal clocks, 53.5% utilization and 45,256 placed
+cells.
+
+10.3 Clock tree top
+-------------------
+
+``CLOCK_TOP = h`` makes ``flow/clock_plan.tcl`` build the top of the
+core_clk tree as a trunk and an H. Each region group of section 6.2 is
+entered at its region buffer, or for a lane channel at the channel's mouth
+in the corridor (``CLOCK_CORRIDOR``), where the chip's channel roots also
+start their trunks. The pad buffer drives a trunk to a centre buffer at the
+mean of the entries, and the centre buffer drives four arm buffers, each at
+the mean of a quarter of the entries, cut by halving as in section 6.2. A
+root stands beside its arm, or at the mouth of its lane channel, and drives
+the trunk to its region buffer. The levels below the roots, the clock
+gates, the test multiplexers, the balance and the early SRAM branches are
+those of section 6.
+
+The levels from the pad to a register are listed below.
+
+=================  ============================  =====================================
+Level              Cell                          Stands
+=================  ============================  =====================================
+pad buffer         ``sg13g2_buf_16``             beside the core_clk pad
+centre buffer      ``sg13g2_buf_16``             at (1,014, 1,170) um
+arm buffer         ``sg13g2_buf_16``, 4          at the mean of its quarter
+root               ``sg13g2_buf_16``, sized      beside its arm, or at its channel's
+                   down by the balance, 11       mouth
+region buffer      ``sg13g2_buf_16``, 11         at its taps' centroid
+tap                ``sg13g2_buf_8``, 136         as in section 6.5
+leaf               ``sg13g2_buf_2`` or ``_4``    as in section 6.5
+=================  ============================  =====================================
+
+That is seven buffers, one more than the chip's tree, where the pad
+buffer drove two root buffers and the roots beside the pad. The first H
+led each channel trunk through a repeater at the mouth, which made eight
+levels, so the channel's root was moved to the mouth instead (run record
+"150 MHz speed grade", section 2.2). The specification, section 10.4,
+derives the targets. The routed figures at the slow corner with extracted
+wires are listed below, against the chip's release 1.3.
+
+=======================  ==============  ==============  ================
+Figure                   Chip            Grade           Grade's target
+=======================  ==============  ==============  ================
+insertion delay          1.500 ns        1.722 ns        at most 1.80 ns
+skew                     0.323 ns        0.281 ns        at most 0.31 ns
+core_clk levels          6               7               at most 7
+SRAM lead                0.359 to        0.684 to        0.6 to 1.1 ns
+                         0.902 ns        1.053 ns
+clock buffers            1,075           1,103           at most 1,300
+hold buffers             1,286           783             at most 1,800
+=======================  ==============  ==============  ================
+
+The H's insertion delay is 0.22 ns longer than the star's, because the
+centre and arm levels replace one root buffer level. Registers in
+different regions share the tree down to the centre buffer, about 0.65 ns
+below the pad, instead of about 0.3 ns, so the part of their clock paths
+that the derate sets against each other is no longer than on the chip's
+tree. The SRAM leads sit inside the grade's window, and the hold buffers
+fell by 39%.

@@ -636,7 +636,8 @@ clock network 16.67 mW, which at 150 MHz gives about 124.6 mW and 18.8 mW
 against the grade's goals of 126 mW and 19.7 mW. The margin of 1.4 mW is
 about 5 pF switched each cycle, so the estimate only shows that the goals
 are within reach, and the grade's own netlist and activity are judged at
-sign-off. The static drop of 1.61% and the worst grid current densities of
-the chip's sign-off layout (0.178 of the kit's limit on the Metal1 rails,
-0.268 on the other layers) scale in the same way to about 1.8%, 0.20 and
-0.30, against 3% and 1.
+sign-off. The static drop of 1.61% and the worst grid current density of
+release 1.3 (0.526 of the kit's limit, on a VDD Metal1 rail under the
+buffers of 16 beside the core_clk pad) scale in the same way to about 1.8%
+and 0.59, against 3% and 1. Under the H most of those buffers move from
+the pad to the centre and the arms.
