@@ -31,6 +31,7 @@ include eco/base_layers.mk
 include tools/eco1_synth.mk
 include tools/kilsyth_150_synth.mk
 include flow/kilsyth_150.mk
+include flow/mtbf.mk
 
 .DEFAULT_GOAL := ci
 

@@ -627,6 +627,78 @@ bound on ``bist_done`` and ``bist_fail`` becomes two core periods. The
 synchronizers' first stages see a core period of 6.667 ns, so their
 resolution time is 0.83 ns shorter than at 7.5 ns.
 
+The first stage of every synchronizer is ``sg13g2_dfrbpq_1``. Its
+metastability was simulated with the kit's transistor models and cell
+netlist (``make g150-mtbf``), with the slowest clock, data and reset edges
+that any first stage of the grade's routed database sees and the load of
+its largest first-stage net. The resolution time of the master latch fits
+t = t0 - tau ln(dt) over 9 offsets from 1e-18 to 1e-14 s with an rms error
+under 0.3 ps, which gives the constants below.
+
+=========  ===========  ===========  ===========
+Corner     Event        tau (ps)     T0 (ps)
+=========  ===========  ===========  ===========
+slow       data rise    115.7        215
+slow       data fall    115.5        379
+slow       reset        115.8        202
+           release
+typical    data rise    63.2         249
+=========  ===========  ===========  ===========
+
+The MTBF of each synchronizer is exp(t_r / tau) / (T0 f_clock f_data) at
+the slow corner, with the worse data event, where t_r is the setup slack
+from the first stage to the second in the grade's routed database at its
+own period (uncertainty and derate taken out) and f_data the most changes
+per second that the design allows at the first stage. The synchronizers
+into ``core_clk`` are the short ones, and the worst of them are listed
+below. Those into the 20 ns and 50 ns domains exceed 1e59 years.
+
+==============================  ============  ==========  ==========  ==============
+Synchronizer                    Changes (/us) t_r (ns)    MTBF at     MTBF at
+                                                          150 MHz     133.3 MHz
+                                                          (years)     (years)
+==============================  ============  ==========  ==========  ==============
+servo strobe                    33.3          5.83        1.4e8       2.1e11
+hit-list read pointer, bit 0    6.25          5.74        3.4e8       5.2e11
+command FIFO write pointer,     4.17          5.78        7.0e8       1.1e12
+bit 0
+hit-list read pointer, bit 1    3.13          5.78        9.4e8       1.4e12
+==============================  ============  ==========  ==========  ==============
+
+All 31 synchronizers together give 6.4e7 years at 150 MHz, against 9.8e10
+years at 133.3 MHz on the same layout. The strobe rate is the interface
+limit (30 ns high and low), and the reset synchronizers are taken at one
+release a microsecond. The cell netlist has no parasitics of its own, and
+the late side of the window is taken as equal to the early side.
+
+The exceptions whose reason rests on the core period are worked out again
+below for 6.667 ns. Every other exception of the constraints (the reset
+pin, the scan inputs, the test straps and the bus pins in self-test) is
+bounded by a figure that does not depend on the core clock.
+
+=============================  ==========================================  ==========================================
+Exception                      Reason                                      At 6.667 ns
+=============================  ==========================================  ==========================================
+Gray pointers and held data    the skew between pointer bits, and the      the bound is the destination's period or
+between the clocks, at most    settling of held data, stays within one     less (6.667 ns into core_clk, 6.667 ns
+one core period                period of the fastest destination           into the 20 ns and 50 ns domains)
+``servo_pos``, at most one     the position is stable from 10 ns before    the capture comes 3 to 4 cycles, 20 to
+core period                    the strobe rises until it falls, at least   27 ns, after the strobe rises, inside
+                               30 ns later, and is captured after the      the 30 ns and more than 6.667 ns after
+                               synchronized strobe                         any change
+SPI address and data into      held from the request toggle's edge, and    settled 6.667 ns after the toggle, before
+the core, at most one period   read after the toggle passes two            the second synchronizer edge, which is
+                               synchronizer edges                          one period or more later
+``bist_done``, ``bist_fail``,  the tester compares them two tester         two cycles of 6.667 ns, which the
+at most two core periods       cycles after the edge                       tester pattern's own check confirms
+                                                                           (integration notes, section 10.3)
+=============================  ==========================================  ==========================================
+
+The bench runs every crossing at 6.667 ns against the 20 ns bus clock and
+the 50 ns SPI clock, and every run but the one of the malformed-command
+flag's meeting sweep passes, which stops on the bench's watchdog (run
+record "150 MHz speed grade").
+
 10.6 Power, static drop and current density
 -------------------------------------------
 

@@ -153,3 +153,13 @@ g150-class-start:
 
 g150-class-table:
 	$(call class_table,$(G150_DIR)/final.def,$(SIGNOFF_OUT)/kilsyth_150/parasitics,$(G150_DIR)/class_table.rpt)
+
+# ------------------------------------------------------------------------------
+# Synchronizer MTBF
+# ------------------------------------------------------------------------------
+# The flop's fit and the resolution times of the grade's routed database,
+# with the extraction of its last sign-off run
+.PHONY: g150-mtbf
+g150-mtbf:
+	$(MAKE) --no-print-directory mtbf MTBF_DIR=$(G150_DIR)/mtbf MTBF_DEF=$(G150_DIR)/final.def \
+	  MTBF_SPEF=$(SIGNOFF_OUT)/kilsyth_150/parasitics/slow_1p08V_125C.spef
