@@ -78,7 +78,7 @@ g150-equiv: g150-place
 # ------------------------------------------------------------------------------
 # Sign-off and own checks
 # ------------------------------------------------------------------------------
-g150-signoff-run:
+g150-signoff-run: $(G150_DIR)/design.json
 	signoff run $(G150_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/kilsyth_150
 
 # The self-test bench of the routed netlist runs at the grade's period from a
