@@ -1437,9 +1437,24 @@ That is seven buffers, one more than the chip's tree, where the pad
 buffer drove two root buffers and the roots beside the pad. The first H
 led each channel trunk through a repeater at the mouth, which made eight
 levels, so the channel's root was moved to the mouth instead (run record
-"150 MHz speed grade", section 2.2). The specification, section 10.4,
-derives the targets. The routed figures at the slow corner with extracted
-wires are listed below, against the chip's release 1.3.
+"150 MHz speed grade", section 2.2).
+
+The grade's targets follow from its budgets. The insertion delay binds no
+pin budget (the shift-mode pins keep several nanoseconds at 1.85 ns), and
+what the tree costs a register path is the 5% derate on the clock below
+the common point of its two registers. Registers in different regions share
+about 0.3 ns of the chip's tree and about 0.6 ns of the H, so an insertion
+delay of 1.80 ns under the H leaves them no more derated clock (about
+1.2 ns on each side) than the chip's measured 1.500 ns did. The skew target of 0.31 ns is the skew that the
+register budget of the specification, section 10.2, allows for, which is
+the chip's 0.35 ns scaled with the period. The SRAM lead window of 0.6 to
+1.1 ns is that of the specification, section 10.3: its lower end is the
+lead at which no SRAM address pin needs a hold buffer at the slow corner,
+and its upper end keeps 0.55 ns from the read data hold at the fast corner.
+The level counts are the H's seven and the chip's four and five below the
+test multiplexers, and the buffer counts are the chip's. The routed
+figures at the slow corner with extracted wires are listed below, against
+the chip's release 1.3.
 
 =======================  ==============  ==============  ================
 Figure                   Chip            Grade           Grade's target
@@ -1455,8 +1470,44 @@ hold buffers             1,286           783             at most 1,800
 
 The H's insertion delay is 0.22 ns longer than the star's, because the
 centre and arm levels replace one root buffer level. Registers in
-different regions share the tree down to the centre buffer, about 0.65 ns
+different regions share the tree down to the centre buffer, about 0.6 ns
 below the pad, instead of about 0.3 ns, so the part of their clock paths
 that the derate sets against each other is no longer than on the chip's
 tree. The SRAM leads sit inside the grade's window, and the hold buffers
 fell by 39%.
+
+10.4 Sign-off
+-------------
+
+The grade's layout was built from a clean checkout and judged by the
+sign-off command with ``signoff/kilsyth_150.toml`` in signoff-10, in the
+modes func, mbist and shift at the three corners. The results of its
+layout checks are listed below, and the release record "Release 1.5 run"
+gives the rest.
+
+============  ==========  ====================================================
+Check         Items       Result
+============  ==========  ====================================================
+slack         60 of 60    setup +0.145 ns (func and mbist, slow), hold
+                          +0.055 ns (mbist and shift, fast)
+clocks        18 of 18    clock-pin slew 115.0 ps at typical
+electrical    28 of 28    the 13 board-facing outputs within their tables
+placement     3 of 3      cell area 839,456 um2
+macros        15 of 15
+grid          11 of 11
+ir            2 of 2      static drop VDD 1.43%, VSS 1.13% at 123.63 mW
+routing       6 of 6      no router marker
+antenna       1 of 1      the pad and bond pad inputs have no antenna values
+                          in their LEF and are not checked
+drc           3 of 3      no marker of the main rules and density
+lvs           25 of 25    memories and pad cells as black boxes
+goals         9 of 9      power 123.63 mW, clock network 19.56 mW, setup
+                          and hold slack at least 0
+============  ==========  ====================================================
+
+The static drop's worst point on VDD lies at the pad buffer below the
+core_clk pad, as on the chip, but it fell from 1.61% to 1.43%, because the
+roots and the first SRAM branch buffers no longer stand beside the pad.
+The grid's current density peaks at 0.348 of the DC limit on a VDD Metal1
+rail, against 0.526 on release 1.3 (``make g150-do-check-current``). The
+clock network takes 19.56 mW of the 19.7 mW goal, which leaves 0.7%.

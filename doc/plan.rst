@@ -522,14 +522,16 @@ derate on the data path, the path itself may take
 Paths inside one region share the tree down to their region buffer or tap
 and keep about 0.3 ns more.
 
-The routed database of release 1.3, timed at 6.667 ns, misses setup at
-1,082 endpoints of the slow corner, worst by 0.893 ns, and meets hold
-everywhere. The misses are compare chains of up to 30 gates in the lanes,
-the allocator and the sequencer, and the sequencer's broadcast to the 64-bit
-write-back registers of all lanes, whose delay is two thirds wire. The run
-record "150 MHz speed grade", section 1, gives the table by class. The
-grade is therefore synthesized against 6.667 ns, and the broadcast is left
-to placement and repair, which buffer it along the channels.
+The routed database of release 1.3, timed at 6.667 ns by the class script
+of the run record "150 MHz speed grade" (which reads about 0.2 ns more
+pessimistic than sign-off), misses setup at 1,082 endpoints of the slow
+corner, worst by 0.893 ns, and meets hold everywhere. The misses are
+compare chains of up to 30 gates in the lanes, the allocator and the
+sequencer, and the sequencer's broadcast to the 64-bit write-back registers
+of all lanes, whose delay is two thirds wire. The run record, section 1,
+gives the table by class. The grade is therefore synthesized against
+6.667 ns, and the broadcast is left to placement and repair, which buffer
+it along the channels.
 
 10.3 SRAM read path and lead window
 -----------------------------------
@@ -579,10 +581,11 @@ north pad, so the trunks run up to 2,100 um and their routed delay exceeded
 the placement estimates that the balance fits by 0.1 to 0.3 ns. The grade's
 top is a trunk from the pad buffer to a centre buffer in the middle of the
 region buffers, and an H of four arm buffers, each at the middle of a
-quarter of the region buffers. The roots stand at their arm and drive
-trunks of at most about 700 um to their region buffers, so every region's
-wire is short and of about equal length, and paths between regions share the
-tree down to the centre or an arm. The levels below the roots are those of
+quarter of the region buffers. A root stands beside its arm, or at the
+mouth of its lane channel, and drives a trunk of at most about 700 um to
+its region buffer, so every region's wire is short and of about equal
+length, and paths between regions share the tree down to the centre or an
+arm. The levels below the roots are those of
 the chip. The planned insertion delay is the sum below.
 
 =============================================  ==========
@@ -654,7 +657,7 @@ into ``core_clk`` are the short ones, and the worst of them are listed
 below. Those into the 20 ns and 50 ns domains exceed 1e59 years.
 
 ==============================  ============  ==========  ==========  ==============
-Synchronizer                    Changes (/us) t_r (ns)    MTBF at     MTBF at
+Synchronizer                    Rate (/us)    t_r (ns)    MTBF at     MTBF at
                                                           150 MHz     133.3 MHz
                                                           (years)     (years)
 ==============================  ============  ==========  ==========  ==============

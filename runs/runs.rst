@@ -73,6 +73,11 @@ eco1-9       b6f2fb1  sign-off         +0.16    0.0      +0.05    0         0   
 release-1.4  2d312c4  release          +0.16    0.0      +0.05    0         0     0.84 cells  release_1_4
 extra-drc-3  088d706  extra DRC        --       --       --       --        0     --          release_1_4
 extra-drc-4  89628ae  extra DRC        --       --       --       --        0     --          release_1_4
+g150-start   d64384c  timing only      -0.89    -259.1   met      --        --    --          speed_grade_150
+g150-s1      cd6e7f4  global route     +0.08    0.0      -0.03    0         --    --          speed_grade_150
+g150-h1      cd6e7f4  final DEF        +0.17    0.0      +0.05    0         0     0.84 cells  speed_grade_150
+g150-h2      cd6e7f4  GDS              +0.15    0.0      +0.05    0         0     0.84 cells  speed_grade_150
+signoff-10   ece98a8  sign-off         +0.15    0.0      +0.05    0         0     0.84 cells  release_1_5
 ===========  =======  ===============  =======  =======  =======  ========  ====  ==========  =================
 
 The DRC column of signoff-1 reads n/f because its DRC deck had not finished
@@ -156,3 +161,17 @@ Extra-drc-4 ran the same decks on the GDS of metal revision 1 from the
 project's own build of commit 89628ae, whose final DEF is byte-identical
 to eco1-9's. All six ended with no marker, the n-well deck after 2 hours
 5 minutes.
+G150-start timed release 1.3's routed database at the 150 MHz grade's
+period with the grade's constraints and its own sign-off extraction, and
+its figures are the slow corner's in ``func`` by the class script, whose
+reading is about 0.2 ns more pessimistic than the command's. G150-s1 and
+g150-h1 ran the grade's flow with two other tops of the clock tree (the
+chip's star, and an H whose channel trunks passed a repeater at the
+mouth), set by hand in scratch settings on commit cd6e7f4, and g150-h2 is
+that commit's own flow. Their WNS and hold are those of the command's
+slack check on the routed layout, and s1's those of the flow at global
+routing. Signoff-10 built commit 55392b6 from a clean checkout, where the
+grade's sign-off run stopped on its missing design description, and ran
+``make signoff`` again in the same clone after pulling commit ece98a8,
+which adds that prerequisite and changes no layout input. Its figures
+are the grade's (release record release_1_5).
