@@ -58,7 +58,7 @@ g150-place: $(G150_DIR)/synth.v
 	$(G150_MAKE) layout
 
 g150-layout: $(G150_DIR)/synth.v
-	$(G150_MAKE) route
+	$(G150_MAKE) layout route
 
 g150-handoff: g150-layout
 	$(G150_MAKE) handoff

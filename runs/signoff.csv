@@ -16,6 +16,23 @@ kilsyth,setup_slack_ns,0.160639
 kilsyth,synth_cells,35606
 kilsyth,timed_endpoints,69846
 kilsyth,wire_length_um,4.35684e+06
+kilsyth_150,bench_bist_cycles,17933
+kilsyth_150,bench_lookup_cycles,263
+kilsyth_150,bench_lookups_per_second,571755
+kilsyth_150,bench_write_cycles,520
+kilsyth_150,cell_area_um2,839456
+kilsyth_150,core_area_um2,3.18323e+06
+kilsyth_150,die_area_um2,6.07524e+06
+kilsyth_150,excepted_endpoints,11012
+kilsyth_150,exceptions,41
+kilsyth_150,hold_slack_ns,0.054818
+kilsyth_150,max_delays_ns,50
+kilsyth_150,period_ns,6.667
+kilsyth_150,power_mw,123.627
+kilsyth_150,setup_slack_ns,0.144593
+kilsyth_150,synth_cells,36081
+kilsyth_150,timed_endpoints,69876
+kilsyth_150,wire_length_um,4.57738e+06
 kilsyth_eco1,bench_bist_cycles,17930
 kilsyth_eco1,bench_lookup_cycles,263
 kilsyth_eco1,bench_lookups_per_second,508388
