@@ -78,6 +78,8 @@ g150-s1      cd6e7f4  global route     +0.08    0.0      -0.03    0         --  
 g150-h1      cd6e7f4  final DEF        +0.17    0.0      +0.05    0         0     0.84 cells  speed_grade_150
 g150-h2      cd6e7f4  GDS              +0.15    0.0      +0.05    0         0     0.84 cells  speed_grade_150
 signoff-10   ece98a8  sign-off         +0.15    0.0      +0.05    0         0     0.84 cells  release_1_5
+release-1.5  3e84a76  release          +0.15    0.0      +0.05    0         0     0.84 cells  release_1_5
+extra-drc-5  cd6e7f4  extra DRC        --       --       --       --        0     --          release_1_5
 ===========  =======  ===============  =======  =======  =======  ========  ====  ==========  =================
 
 The DRC column of signoff-1 reads n/f because its DRC deck had not finished
@@ -175,3 +177,9 @@ grade's sign-off run stopped on its missing design description, and ran
 ``make signoff`` again in the same clone after pulling commit ece98a8,
 which adds that prerequisite and changes no layout input. Its figures
 are the grade's (release record release_1_5).
+Release-1.5 judged the grade's layout of signoff-10 with the command's
+release bars in the same clone after pulling commit 3e84a76 and ended
+SIGNOFF FAIL on the five pending rows of the bench's watchdog, which
+release bars do not accept. Extra-drc-5 ran the kit's extra rule decks on
+the grade's GDS from the project's own build, whose final DEF is
+byte-identical to signoff-10's, and all six ended with no marker.

@@ -81,7 +81,9 @@ the middle of the region entries and an H of four arms, each at the middle
 of a quarter of the entries (layout notes, section 10.3). The three trials
 below ran on the grade's netlist and placement, with the figures of global
 routing from the flow and of the routed layout from the routing figures
-report and the sign-off slack check.
+report and the sign-off slack check. The overflow is that of the first
+global route against the adjusted capacity (layout notes, section 7.1), and
+every gcell edge kept free tracks in all three trials.
 
 =====  ======================  ==========  =========  ==========  =========  =====  ======  ===========  =====  ===============
 Trial  Top                     Setup at    Hold at    Overflow    Insertion  Skew   Levels  SRAM lead    Hold   Sign-off setup
@@ -141,7 +143,37 @@ pessimistic than sign-off, at the start as well as at the end. It serves to
 rank the classes, and the slack figures of the grade are those of sign-off.
 The cause of the difference in the delay calculation was not found.
 
-4. Not checked
+4. Bench at 6.667 ns
+====================
+
+The locked bench with metal revision 1's patch runs at the period of the
+grade's design description, 6.667 ns. Eleven of its twelve runs pass, and
+the run of the malformed-command flag stops in ``flag_meet`` on the bench's
+watchdog at 30 ms:
+
+.. code-block:: text
+
+   fail run/test=revision,flag_meet,flag_resets: BENCH FAIL 30000000.0 ns
+   [flag_meet] watchdog expired, after: test revision,flag_meet,flag_resets
+   seed 1 core period 6.67 ns
+
+The sweep aligns each of its 194 trials to the common multiple of the core
+and bus periods, which is 0.06 us at 7.5 ns and 133.34 us at 6.667 ns, so
+the run needs about 54 ms. A copy of the bench in a scratch folder, with
+only the watchdog raised to 300 ms, passed the run at 6.667 ns:
+
+.. code-block:: text
+
+   meeting trials: 3 at the setting edge, 0 later in the wait, 0 lost sets, 194 trials
+   long wait: 6 clears while the core held an ERROR record
+   BENCH PASS
+
+The bench is locked, so the run stays failed. The same run fails on the
+synthesized and the routed netlist, and it stops the coverage and mutant
+checks, which need every run to pass. All of these stand in the pending
+list of the sign-off configuration with this cause.
+
+5. Not checked
 ==============
 
 - No floorplan with moved macros or channels was tried, for the reason in
