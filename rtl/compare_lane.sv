@@ -30,8 +30,6 @@ module compare_lane
   input  logic [TAG_BITS-1:0]  cmd_tag,
   input  logic                 ahead_enable,
   input  logic [LBA_BITS+1:0]  ahead_end,
-  input  logic [PAGE_BITS-1:0] run_start,
-  input  logic                 extend_allowed,
   input  logic [ROT_BITS-1:0]  servo_rot,
   input  logic                 reclaim_select,
   input  logic                 reclaim_clean,
@@ -173,10 +171,9 @@ module compare_lane
       beyond3_q  <= stored_end > cmd_end;
       ahead3_q   <= ahead_enable && stored.valid && {1'b0, stored_start} < ahead_end
                     && stored_end > cmd_end;
-      extend3_q  <= extend_allowed && stored.valid && stored.dirty
+      extend3_q  <= stored.valid && stored.dirty
                     && stored_end == {1'b0, cmd_start}
-                    && ({1'b0, stored.len} + {1'b0, cmd_count}) <= 11'd1023
-                    && ({1'b0, stored.page} + 13'(stored.len)) == {1'b0, run_start};
+                    && ({1'b0, stored.len} + {1'b0, cmd_count}) <= 11'd1023;
     end
   end
 

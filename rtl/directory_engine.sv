@@ -98,8 +98,6 @@ module directory_engine
   logic [TAG_BITS-1:0]         cmd_tag;
   logic                        ahead_enable;
   logic [LBA_BITS+1:0]         ahead_end;
-  logic [PAGE_BITS-1:0]        extend_page;
-  logic                        extend_allowed;
   logic [ROT_BITS-1:0]         servo_latched;
   logic [LANES-1:0]            reclaim_select;
   logic                        reclaim_clean;
@@ -243,8 +241,6 @@ module directory_engine
     .cmd_tag           (cmd_tag),
     .ahead_enable      (ahead_enable),
     .ahead_end         (ahead_end),
-    .extend_page       (extend_page),
-    .extend_allowed    (extend_allowed),
     .servo_latched     (servo_latched),
     .reclaim_select    (reclaim_select),
     .reclaim_clean     (reclaim_clean),
@@ -323,8 +319,6 @@ module directory_engine
       .cmd_tag        (cmd_tag),
       .ahead_enable   (ahead_enable),
       .ahead_end      (ahead_end),
-      .run_start      (extend_page),
-      .extend_allowed (extend_allowed),
       .servo_rot      (servo_latched),
       .reclaim_select (reclaim_select[lane]),
       .reclaim_clean  (reclaim_clean),

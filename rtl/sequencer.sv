@@ -79,8 +79,6 @@ module sequencer
   output logic [TAG_BITS-1:0]         cmd_tag,
   output logic                        ahead_enable,
   output logic [LBA_BITS+1:0]         ahead_end,
-  output logic [PAGE_BITS-1:0]        extend_page,
-  output logic                        extend_allowed,
   output logic [ROT_BITS-1:0]         servo_latched,
   output logic [LANES-1:0]            reclaim_select,
   output logic                        reclaim_clean,
@@ -186,8 +184,6 @@ module sequencer
   logic [LEN_BITS-1:0]   depth_q;
   logic [LEN_BITS-1:0]   period_q;
   logic [ROT_BITS-1:0]   servo_q;
-  logic [PAGE_BITS-1:0]  run_start_q;
-  logic                  extend_allowed_q;
   logic                  ahead_enable_q;
   logic [LBA_BITS+1:0]   ahead_end_q;
   logic                  st_lookup_q;
@@ -457,6 +453,7 @@ module sequencer
   logic                 ahead_range_ok;
   logic                 ahead_wanted;
   logic                 ahead_request;
+  logic [PAGE_BITS:0]   extend_end;
   logic                 extend_live;
   logic                 write_decide;
   logic                 write_request;
@@ -486,9 +483,11 @@ module sequencer
   assign ahead_request = ahead_wanted && !ahead_acked_q
                          && (state_q == AHEAD_ALLOC || (state_q == LOOKUP_CLOSE && pipeline_empty));
 
-  // The run may have changed during the pass, so the extension is checked
-  // against the live run and one request serves either choice.
-  assign extend_live   = extend_any && run_start == run_start_q && run_len >= 13'(count_q);
+  // Lanes report any dirty extent that ends at the write's start, and the
+  // choice is made against the run as it stands when the pass ends, because
+  // pages freed during the pass can move the first cached run.
+  assign extend_end    = {1'b0, extend_desc.page} + (PAGE_BITS+1)'(extend_desc.len);
+  assign extend_live   = extend_any && extend_end == {1'b0, run_start} && run_len >= 13'(count_q);
   assign write_decide  = state_q == WRITE_POST && !alloc_decided_q;
   assign write_request = write_decide ? !full_found_q && (extend_live || slot1_valid) : alloc_pending_q;
   assign write_extend  = write_decide ? extend_live : extend_mode_q;
@@ -565,7 +564,7 @@ module sequencer
     alloc_req      = 1'b0;
     alloc_len      = count_q;
     alloc_at_valid = 1'b0;
-    alloc_at       = run_start_q;
+    alloc_at       = extend_end[PAGE_BITS-1:0];
     capture_now    = 1'b0;
     capture_lane   = winner_lane;
     group_taken    = 1'b0;
@@ -847,8 +846,6 @@ module sequencer
       depth_q          <= '0;
       period_q         <= '0;
       servo_q          <= '0;
-      run_start_q      <= '0;
-      extend_allowed_q <= 1'b0;
       ahead_enable_q   <= 1'b0;
       ahead_end_q      <= '0;
       st_lookup_q      <= 1'b0;
@@ -942,8 +939,6 @@ module sequencer
         depth_q          <= prefetch_depth;
         period_q         <= sectors_per_track;
         servo_q          <= servo_rot;
-        run_start_q      <= run_start;
-        extend_allowed_q <= run_len >= 13'(cmd_data.count);
         ahead_enable_q   <= 1'b0;
         lane_enable_q    <= start_pass;
         fill_wanted_q    <= 1'b0;
@@ -1175,8 +1170,6 @@ module sequencer
   assign cmd_tag           = tag_q;
   assign ahead_enable      = ahead_enable_q;
   assign ahead_end         = ahead_end_q;
-  assign extend_page       = run_start_q;
-  assign extend_allowed    = extend_allowed_q;
   assign servo_latched     = servo_q;
   assign reduce_start      = reduce_start_q;
   assign reclaim_clean     = reclaim_clean_q;

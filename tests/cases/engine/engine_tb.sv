@@ -231,6 +231,15 @@ module engine_tb;
     .hit    (st_hit)
   );
 
+  // Run start seen by the engine on the edge that takes a command
+  logic [11:0] taken_run_start;
+
+  always @(posedge clk) begin
+    if (cmd_pop) begin
+      taken_run_start <= run_start;
+    end
+  end
+
   // ==========================================================================
   // Helpers
   // ==========================================================================
@@ -790,6 +799,128 @@ module engine_tb;
     if (write_max != 16'd0) begin
       fail($sformatf("write behind a full hit list: write_max %0d, expected 0", write_max));
     end
+
+    // Extension into pages cut from a tail by the write just before. The
+    // second write waits in the FIFO behind the first, so the cut pages
+    // join the free run only during the second write's pass.
+    restart();
+    send(32'd10_000_000, 100, 1'b0, 1);
+    send(32'd10_100_000, 60, 1'b0, 2);
+    send(32'd20_000_000, 1023, 1'b0, 3);
+    send(32'd30_000_000, 1023, 1'b0, 4);
+    send(32'd40_000_000, 1023, 1'b0, 5);
+    send(32'd50_000_000, 867, 1'b0, 6);
+    expected = '{make(K_READ_FILL, 1, 100, 0, 32'd10_000_000),
+                 make(K_READ_FILL, 2, 60, 100, 32'd10_100_000),
+                 make(K_READ_FILL, 3, 1023, 160, 32'd20_000_000),
+                 make(K_READ_FILL, 4, 1023, 1183, 32'd30_000_000),
+                 make(K_READ_FILL, 5, 1023, 2206, 32'd40_000_000),
+                 make(K_READ_FILL, 6, 867, 3229, 32'd50_000_000)};
+    groups = '{1, 1, 1, 1, 1, 1};
+    check("fills before the tail cut", expected, groups);
+    if (free_pages != 13'd0) begin
+      fail($sformatf("fills before the tail cut: %0d free pages, expected 0", free_pages));
+    end
+
+    send(32'd9_999_999, 102, 1'b1, 7);
+    expected = '{make(K_WRITE_THROUGH, 7, 102, 0, 32'd9_999_999)};
+    groups = '{1};
+    check("write through over the first fill", expected, groups);
+    settle(700);
+    expect_counts("first fill released", 2043, 0);
+    if (free_pages != 13'd100 || run_start != 12'd0 || run_len != 13'd100) begin
+      fail($sformatf("first fill released: %0d free pages, run of %0d at %0d, expected 100 at 0",
+                     free_pages, run_len, run_start));
+    end
+
+    // Tail cut, then interior drop and extension
+    send(32'd10_099_950, 70, 1'b1, 8);
+    send(32'd10_100_020, 45, 1'b1, 9);
+    expected = '{make(K_WRITE_ALLOC, 8, 70, 0, 32'd10_099_950),
+                 make(K_WRITE_ALLOC, 9, 45, 70, 32'd10_100_020)};
+    groups = '{1, 1};
+    while (pop_cycles.size() < 2) begin
+      @(posedge clk);
+    end
+    $display("extension behind a tail cut: second write taken %0d cycles after the first",
+             pop_cycles[1] - pop_cycles[0]);
+    check("extension behind a tail cut", expected, groups);
+    expect_latency("extension behind a tail cut", WRITE_BOUND);
+
+    // The first write takes a slot, and the release of the dropped rest
+    // gives one back
+    repeat (20) @(posedge clk);
+    expect_counts("dropped rest released", 2043, 1);
+    if (free_pages != 13'd45) begin
+      fail($sformatf("dropped rest released: %0d free pages, expected 45", free_pages));
+    end
+    send(32'd10_099_950, 115, 1'b0, 10);
+    expected = '{make(K_READ_HIT, 10, 115, 0, 32'd10_099_950)};
+    groups = '{1};
+    check("read over the extension", expected, groups);
+
+    // Extension after the run moves during the pass. The far run at page
+    // 3229 is the longest when the second write is taken, and the pages cut
+    // by the first write then make the run at page 70 the longest.
+    restart();
+    send(32'd10_000_000, 100, 1'b0, 1);
+    send(32'd10_100_000, 60, 1'b0, 2);
+    send(32'd20_000_000, 1023, 1'b0, 3);
+    send(32'd30_000_000, 1023, 1'b0, 4);
+    send(32'd40_000_000, 1023, 1'b0, 5);
+    send(32'd10_000_200, 60, 1'b0, 6);
+    send(32'd50_000_000, 807, 1'b0, 7);
+    expected = '{make(K_READ_FILL, 1, 100, 0, 32'd10_000_000),
+                 make(K_READ_FILL, 2, 60, 100, 32'd10_100_000),
+                 make(K_READ_FILL, 3, 1023, 160, 32'd20_000_000),
+                 make(K_READ_FILL, 4, 1023, 1183, 32'd30_000_000),
+                 make(K_READ_FILL, 5, 1023, 2206, 32'd40_000_000),
+                 make(K_READ_FILL, 6, 60, 3229, 32'd10_000_200),
+                 make(K_READ_FILL, 7, 807, 3289, 32'd50_000_000)};
+    groups = '{1, 1, 1, 1, 1, 1, 1};
+    check("fills before the far run", expected, groups);
+    if (free_pages != 13'd0) begin
+      fail($sformatf("fills before the far run: %0d free pages, expected 0", free_pages));
+    end
+
+    send(32'd9_999_999, 262, 1'b1, 8);
+    expected = '{make(K_WRITE_THROUGH, 8, 262, 0, 32'd9_999_999)};
+    groups = '{1};
+    check("write through over the near and far fills", expected, groups);
+    settle(700);
+    expect_counts("near and far fills released", 2043, 0);
+    if (free_pages != 13'd160 || run_start != 12'd0 || run_len != 13'd100) begin
+      fail($sformatf("near and far fills released: %0d free pages, run of %0d at %0d, expected 100 at 0",
+                     free_pages, run_len, run_start));
+    end
+
+    // Tail cut, then interior drop and extension at page 70
+    send(32'd10_099_970, 70, 1'b1, 9);
+    send(32'd10_100_040, 45, 1'b1, 10);
+    expected = '{make(K_WRITE_ALLOC, 9, 70, 0, 32'd10_099_970),
+                 make(K_WRITE_ALLOC, 10, 45, 70, 32'd10_100_040)};
+    groups = '{1, 1};
+    while (pop_cycles.size() < 2) begin
+      @(posedge clk);
+    end
+    $display("extension where a tail cut moves the run: second write taken %0d cycles after the first",
+             pop_cycles[1] - pop_cycles[0]);
+    if (taken_run_start != 12'd3229) begin
+      fail($sformatf("tail cut moves the run: second write taken with the run at %0d, expected 3229",
+                     taken_run_start));
+    end
+    check("extension where a tail cut moves the run", expected, groups);
+    expect_latency("extension where a tail cut moves the run", WRITE_BOUND);
+
+    repeat (20) @(posedge clk);
+    expect_counts("dropped rest released after the move", 2043, 1);
+    if (free_pages != 13'd105) begin
+      fail($sformatf("dropped rest released after the move: %0d free pages, expected 105", free_pages));
+    end
+    send(32'd10_099_970, 115, 1'b0, 11);
+    expected = '{make(K_READ_HIT, 11, 115, 0, 32'd10_099_970)};
+    groups = '{1};
+    check("read over the extension onto the moved run", expected, groups);
 
     // Pool left in runs too short for a fill, with FREE_PAGES at
     // RECLAIM_PAGES. Only the refused fill can start reclaim here.
