@@ -174,14 +174,9 @@ eco1-timing: $(ECO1_DIR)/mode_timing.rpt
 # Picture of the used spares
 # ----------------------------------------------------------------------------
 
-# The window holds the register file, the sequencer's error registers and
-# the five spare groups that the fix takes, in um.
-ECO1_PICTURE_AREA = 370 1370 790 1870
-
 $(PROJECT_DIR)/doc/eco1_spares.png: $(ECO1_DIR)/final.def $(PROJECT_DIR)/eco/eco1/spares_picture.tcl \
                                    $(PROJECT_DIR)/scripts/png_palette.py
 	cd $(ECO1_DIR) && QT_QPA_PLATFORM=offscreen PICTURE=$(ECO1_DIR)/spares_full.png \
-	  PICTURE_AREA="$(ECO1_PICTURE_AREA)" \
 	  openroad -gui -no_init -exit $(PROJECT_DIR)/eco/eco1/spares_picture.tcl > $(ECO1_DIR)/spares_picture.log 2>&1 \
 	  || { tail -20 $(ECO1_DIR)/spares_picture.log; exit 1; }
 	grep "^Used spares: 19$$" $(ECO1_DIR)/spares_picture.log

@@ -21,7 +21,7 @@ set fix_taps {
   request_idle    {gate sg13g2_xnor2_1 u_core.u_regs.ack_q u_core.u_regs.u_req_sync.sync_q}
   read_now        {gate sg13g2_nor2_1 request_idle u_core.u_spi.write_q}
   read_bit_0      {data u_core.u_regs.rdata_q[0]}
-  read_bit_5_n    {data_inverted u_core.u_regs.rdata_q[5]}
+  read_bit_5      {data u_core.u_regs.rdata_q[5]}
   register_reset  {reset u_core.u_regs.rdata_q[5]}
   register_clock  {leaf u_core.u_regs.*}
 }
@@ -47,8 +47,8 @@ set fix_gates {
   flag_next       sg13g2_nand2_1    {A error_set_n B flag_hold_n Y flag_next}
   malformed_q     sg13g2_sdfrbpq_1  {D flag_next CLK register_clock RESET_B register_reset Q malformed_q}
   flag_read       sg13g2_and2_1     {A status_select B malformed_q X flag_read}
-  read_bit_5_new_n sg13g2_nand2_1   {A read_now B flag_read Y read_bit_5_new_n}
-  read_bit_5_new  sg13g2_nand2_1    {A read_bit_5_n B read_bit_5_new_n Y read_bit_5_new}
+  flag_read_now   sg13g2_and2_1     {A read_now B flag_read X flag_read_now}
+  read_bit_5_new  sg13g2_or2_1      {A read_bit_5 B flag_read_now X read_bit_5_new}
   revision_read   sg13g2_and2_1     {A read_now B revision_select X revision_read}
   read_bit_0_new  sg13g2_or2_1      {A read_bit_0 B revision_read X read_bit_0_new}
 }

@@ -115,13 +115,6 @@ foreach {tap rule} $fix_taps {
     data {
       set net [pin_net [[driver_of [find_net $arg1]] getInst] D]
     }
-    data_inverted {
-      set gate [[driver_of [pin_net [[driver_of [find_net $arg1]] getInst] D]] getInst]
-      if {![string match sg13g2_inv_* [[$gate getMaster] getName]]} {
-        utl::error FLW 705 "The data input of $arg1 is not driven by an inverter"
-      }
-      set net [pin_net $gate A]
-    }
     reset {
       set net [pin_net [[driver_of [find_net $arg1]] getInst] RESET_B]
     }

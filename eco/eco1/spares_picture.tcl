@@ -36,11 +36,34 @@ foreach name $used {
 select -type Net -name eco1_* -highlight 1
 select -type Net -name u_core.u_regs.malformed_q -highlight 1
 
-# The area around the register file and the sequencer that the fix joins.
+# Window round every cell on the fix's nets, with a margin
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set left 1e9
+set bottom 1e9
+set right -1e9
+set top -1e9
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  if {![string match eco1_* $name] && $name ne "u_core.u_regs.malformed_q"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set left [expr {min($left, [$box xMin] / double($dbu))}]
+    set bottom [expr {min($bottom, [$box yMin] / double($dbu))}]
+    set right [expr {max($right, [$box xMax] / double($dbu))}]
+    set top [expr {max($top, [$box yMax] / double($dbu))}]
+  }
+}
+set margin 40
+set area [list [expr {$left - $margin}] [expr {$bottom - $margin}] \
+  [expr {$right + $margin}] [expr {$top + $margin}]]
+
 # Only the highlighted nets are drawn over the cell outlines, because every
 # other wire would hide them at this scale.
 set options [list -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option [list "Instances/Physical/Fill cell" false]]
-save_image -area $::env(PICTURE_AREA) -width 900 {*}$options $::env(PICTURE)
+save_image -area $area -width 900 {*}$options $::env(PICTURE)
+puts [format "Picture area: %.1f %.1f %.1f %.1f um" {*}$area]
 puts "Used spares: [llength $used]"
