@@ -127,12 +127,14 @@ current drawn at power-up, were not checked.
 3.1 Clocks
 ----------
 
-The clocks are listed below. They need no phase relation to each other.
+The clocks are listed below with their maximum frequencies. They need no
+phase relation to each other.
 
 ==============  =========  ==================================================
-Clock           Frequency  Notes
+Clock           Maximum    Notes
 ==============  =========  ==================================================
-``core_clk``    133 MHz    25 MHz during scan shift, must run for the
+``core_clk``    133 MHz    25 MHz or more in operation and self-test, at
+                           most 25 MHz during scan shift, must run for the
                            initialization pass after reset
 ``bus_clk``     50 MHz     the controller's bus clock, may stop, need not run
                            in self-test
@@ -153,12 +155,13 @@ hand-off Liberty views carry these trees in their pin timing.
 3.2 Reset
 ---------
 
-``rst_n`` is asynchronous and active low. It asserts the reset of every domain
-at once, and each domain releases it two edges of its own clock after
-``rst_n`` rises, so a domain whose clock is stopped stays in reset until that
-clock runs. The core then clears the directory, and ``cmd_ready`` rises at
-most 270 ``core_clk`` cycles and 4 ``bus_clk`` cycles after the release. Every
-simulation held ``rst_n`` low for 100 ns or more.
+``rst_n`` is asynchronous and active low, and must be held low for at least
+100 ns. It asserts the reset of every domain at once, and each domain releases
+it two edges of its own clock after ``rst_n`` rises, so a domain whose clock is
+stopped stays in reset until that clock runs. The core then clears the
+directory in an initialization pass of 256 to 260 ``core_clk`` cycles, and
+``cmd_ready`` rises at most 270 ``core_clk`` cycles and 4 ``bus_clk`` cycles
+after the release.
 
 The outputs during reset are listed below.
 
@@ -226,8 +229,10 @@ buffer counts against the 5 ns left for the board.
 
 ``servo_pos`` and ``servo_strobe`` are asynchronous. ``servo_pos`` must be
 stable from 10 ns before the strobe rises until it falls, and the strobe must
-stay high and low for at least 30 ns each, which lets the chip's two-flop
-synchronizer see every strobe at 133 MHz.
+stay high and low for at least 30 ns and at least four ``core_clk`` cycles
+each. The chip's two-flop synchronizer then sees every strobe at any
+``core_clk`` frequency, and the position is captured on the third or fourth
+``core_clk`` edge after the strobe rises, while it is still stable.
 
 5. Straps and test modes
 ========================

@@ -38,8 +38,8 @@ Pin                 Dir  Edge   Domain  Function
 ``res_data[7:0]``   out  east   bus     result byte, scan outputs in scan mode
 ``res_valid``       out  east   bus     result byte valid
 ``res_ready``       in   east   bus     result byte taken
-``core_clk``        in   north  --      core clock, 133 MHz (25 MHz in scan shift)
-``bus_clk``         in   north  --      bus clock, 50 MHz
+``core_clk``        in   north  --      core clock, 25 to 133 MHz (at most 25 MHz in scan shift)
+``bus_clk``         in   north  --      bus clock, up to 50 MHz
 ``spi_sck``         in   north  --      SPI clock, mode 0, up to 20 MHz
 ``spi_cs_n``        in   north  SPI     SPI chip select, active low
 ``spi_mosi``        in   north  SPI     SPI data in
@@ -60,9 +60,11 @@ integration notes, section 1.
 
 The servo inputs are asynchronous. ``servo_pos`` must be stable from 10 ns
 before ``servo_strobe`` rises until the strobe falls, and the strobe must stay
-high and low for at least 30 ns each. The chip captures ``servo_pos`` about
-three ``core_clk`` cycles after the strobe rises, and a destage pass uses the
-last position captured before it starts. The position is 0 after reset.
+high and low for at least 30 ns and at least four ``core_clk`` cycles each.
+The chip captures ``servo_pos`` at the third or fourth rising edge of
+``core_clk`` after the strobe rises, and a destage pass uses the last position
+captured before it starts. The position is 0 after reset. A strobe that is
+still high when the core domain leaves reset is captured.
 
 3. Clocks, resets and modes
 ===========================
@@ -71,10 +73,11 @@ last position captured before it starts. The position is 0 after reset.
 ----------
 
 The three clocks are asynchronous to each other. The chip makes no assumption
-about their phase or ratio, within the frequencies below.
+about their phase or ratio, within the maximum frequencies below. ``core_clk``
+must also run at 25 MHz or more in functional and self-test mode.
 
 ==============  =========  ===================================================
-Clock           Frequency  Logic
+Clock           Maximum    Logic
 ==============  =========  ===================================================
 ``core_clk``    133 MHz    directory, passes, allocator, registers, self-test
 ``bus_clk``     50 MHz     command and result byte ports
@@ -87,17 +90,18 @@ holds its records in the hit list until the bus clock runs again.
 3.2 Resets
 ----------
 
-``rst_n`` asserts the reset of every domain at once and asynchronously. Each
-domain releases its reset on its own clock, two edges after ``rst_n`` rises,
-so a domain whose clock is stopped stays in reset until that clock runs. The
-effect of a reset on each domain is given below.
+``rst_n`` asserts the reset of every domain at once and asynchronously, and
+must be held low for at least 100 ns. Each domain releases its reset on its
+own clock, two edges after ``rst_n`` rises, so a domain whose clock is stopped
+stays in reset until that clock runs. The effect of a reset on each domain is
+given below.
 
 =========  =========================================================================
 Domain     Effect of its reset
 =========  =========================================================================
 core       every command, pass and record in flight is dropped, the directory is
            cleared (no valid extent, every page free, stream table empty) by an
-           initialization pass of at most 260 ``core_clk`` cycles, and the
+           initialization pass of 256 to 260 ``core_clk`` cycles, and the
            registers return to their reset values, the malformed-command flag
            included (0)
 bus        the command byte being assembled and the result byte being sent are
@@ -194,7 +198,9 @@ A byte moves on a rising edge of ``bus_clk`` at which ``res_valid`` and
 ``res_ready`` are both high. A record is eight bytes: word 0 then word 1, each
 least significant byte first. Records leave in the order in which the core
 wrote them, and a record's bytes are never interleaved with another's.
-``res_ready`` may be low for any time.
+``res_ready`` may be low for any time. Once ``res_valid`` is high, it and
+``res_data`` do not change until the byte moves, however long ``res_ready``
+stays low, unless the bus domain is reset (section 3.2).
 
 5.2 Record format
 -----------------
@@ -210,7 +216,7 @@ Word   Bits     Field
 0      26:22    tag of the command, 0 for a destage record
 0      21:12    length in sectors, 1 to 1023 (error: the count)
 0      11:0     first buffer page
-1      31:0     first LBA
+1      31:0     first LBA (error: the command's start LBA)
 =====  =======  ===================================================
 
 A group is the set of records answering one host command, one read-ahead or
@@ -312,7 +318,9 @@ extent of a fill is clean and has rotational position rot(S) (section 6.8).
 An eight-entry stream table holds the next expected LBA of recent reads. A read
 whose start S equals an entry's next LBA continues that stream, and the entry
 moves on to S+N. Any other read replaces the entries in turn, oldest first,
-with the next LBA S+N. Writes and error commands leave the table alone.
+with the next LBA S+N. An entry's age counts from the read that started its
+stream (a stream that continues keeps its turn). Writes and error commands
+leave the table alone.
 
 For a read that continues a stream, with prefetch depth D (register
 ``PREFETCH_DEPTH``) not 0, the read-ahead range is [S+N, S+N+D). A
@@ -340,10 +348,11 @@ and until then they count as used in ``FREE_SLOTS`` and ``FREE_PAGES``. The
 write then gets one of these, in order of preference:
 
 1. The extension of the dirty extent that ends at S before the write, when
-   that extent's pages end where the allocator's current free run starts, the
-   run still holds N pages when the pass ends, and L+N is at most 1023. A head
-   that this write cuts back is never extended, even though it now ends at S. The record is a ``WRITE_ALLOC`` naming [S, S+N) at
-   page P+L, and the extent grows to length L+N.
+   L+N is at most 1023 and, as the pass ends, that extent's pages end where
+   the first run of the allocator's cache starts (section 6.6) and that run
+   holds N pages. A head that this write cuts back is never extended, even
+   though it ends at S after the cut. The record is a ``WRITE_ALLOC`` naming
+   [S, S+N) at page P+L, and the extent grows to length L+N.
 2. A new dirty extent [S, S+N) when a free slot exists and a cached run holds
    N pages: ``WRITE_ALLOC``.
 3. ``WRITE_THROUGH`` for [S, S+N).
@@ -357,10 +366,12 @@ after the fill's. Which free pages the chip takes is free, within the rules
 above. A page cut away or freed by reclaim returns to the free pool once the
 allocator has written the free map, which can happen before the controller has
 made the transfers that earlier records name for it (section 5.4 makes this
-safe). The allocator refreshes its cache of free runs from the free map in idle
-cycles. After 600 idle ``core_clk`` cycles its cache holds the longest free run
-of the map, up to 4,096 pages, so a fill of N pages succeeds after such an idle
-time whenever the map holds N consecutive free pages and a slot is free.
+safe). The allocator keeps a cache of up to four free runs, which it refreshes
+from the free map in idle cycles, and hands out pages from the first of them
+that holds enough. After 600 idle ``core_clk`` cycles the first run of the
+cache is the longest free run of the map, up to 4,096 pages, so a fill of N
+pages succeeds after such an idle time whenever the map holds N consecutive
+free pages and a slot is free.
 
 6.7 Destage and reclaim
 -----------------------
@@ -371,14 +382,16 @@ ahead of the servo position, that is the least value of
 sends a ``DESTAGE`` record naming the whole extent, with tag 0. The servo
 position is the last ``servo_pos`` value captured before the pass starts.
 
-A reclaim pass visits one bank, in turn. Each clean extent there either loses
-its prefetch flag, when the flag is set, or is dropped and its pages freed,
-and each slot left by an interior extent that a write dropped is released with
-its pages. The allocator takes at most eight frees in its queue, so an extent
-or slot that finds the queue full is left for a later visit. A reclaim pass
-that runs only because such slots wait, with no threshold crossed, releases
-those slots and leaves clean extents and prefetch flags as they are. Dirty
-extents are never reclaimed. A reclaim pass sends no record.
+A reclaim pass visits one bank, in turn, starting with bank 0 after reset.
+Each clean extent there either loses its prefetch flag, when the flag is set,
+or is dropped and its pages freed, and each slot left by an interior extent
+that a write dropped is released with its pages. The allocator takes at most
+eight frees in its queue, so an extent or slot that finds the queue full is
+left for a later visit. A reclaim pass that runs only because such slots wait,
+with no threshold crossed, goes to the first bank at or after its turn that
+holds such slots, and the turn goes on from that bank. It releases those slots
+and leaves clean extents and prefetch flags as they are. Dirty extents are
+never reclaimed. A reclaim pass sends no record.
 
 Background passes run while the command FIFO is empty: destage while
 ``DIRTY_EXTENTS`` is above ``DESTAGE_THRESHOLD``, and reclaim while
@@ -386,12 +399,13 @@ Background passes run while the command FIFO is empty: destage while
 ``RECLAIM_SLOTS``, or a slot dropped by a write waits for release. A fill or
 a new descriptor refused because no free run holds N pages, while the free map
 is fully scanned, counts as a crossed page threshold (unless ``RECLAIM_PAGES``
-is 0) until a later reservation succeeds or a reclaim pass changes something,
-since free pages in short runs can stay above ``RECLAIM_PAGES`` for ever. Reclaim stops
-after a full round of the banks that changes nothing (no extent dropped, no flag
-cleared, no slot released), until the next host command. After every 16 host commands, a destage
-pass and a reclaim pass are forced, each while its condition holds, before the
-next command is taken.
+is 0) until a later fill or new descriptor succeeds or a reclaim pass changes
+something, since free pages in short runs can stay above ``RECLAIM_PAGES`` for
+ever. Reclaim stops after a full round of the banks that changes nothing (no
+extent dropped, no flag cleared, no slot released), until the next host
+command. After every 16 host commands, malformed ones included, a destage pass
+and a reclaim pass are forced, each while its condition holds, before the next
+command is taken.
 
 6.8 Rotational position
 -----------------------
@@ -453,7 +467,8 @@ the record's last word is written, since reset or since it was last cleared.
 --------------
 
 With ``res_ready`` held high and no dirty data, the chip takes at least 500,000
-read commands per second. While forced background passes run (section 6.7),
+read commands per second while each read is answered with at most 12 records,
+its ``READ_AHEAD`` included. While forced background passes run (section 6.7),
 the rate of host reads is at least 16 per 16 x 267 + 265 + 520 cycles, about
 421,000 per second.
 
@@ -520,9 +535,10 @@ revision lacks ``STATUS`` bit 5, which reads 0 there, and ``REVISION``, so
 Address  Name                   Access     Reset   Content
 =======  =====================  =========  ======  =============================================================
 0x00     ``ID``                 RO         0x4B42  chip identifier
-0x01     ``STATUS``             RO, clear  --      bit 0 initialized, bit 1 ``bist_mode``, bit 2 self-test done,
-                                                   bit 3 self-test failed, bit 4 a pass is running,
-                                                   bit 5 malformed command seen (reset 0)
+0x01     ``STATUS``             RO, clear  --      bit 0 initialized (0 while ``bist_mode`` is high),
+                                                   bit 1 ``bist_mode``, bit 2 self-test done, bit 3 self-test
+                                                   failed, bit 4 a pass is running, bit 5 malformed
+                                                   command seen (reset 0)
 0x02     ``PREFETCH_DEPTH``     RW         64      bits 9:0, read-ahead length D (0 disables read-ahead)
 0x03     ``SECTORS_PER_TRACK``  RW         256     bits 9:0, T of section 6.8
 0x04     ``DESTAGE_THRESHOLD``  RW         256     bits 11:0, dirty extents kept before destage
@@ -532,7 +548,7 @@ Address  Name                   Access     Reset   Content
 0x08     ``FREE_PAGES``         RO         4096    bits 12:0, pages free in the map or queued for it
 0x09     ``FREE_SLOTS``         RO         2048    bits 11:0, free descriptor slots
 0x0A     ``DIRTY_EXTENTS``      RO         0       bits 11:0, valid dirty extents
-0x0B     ``COMMANDS``           RO         0       host commands taken, modulo 65,536
+0x0B     ``COMMANDS``           RO         0       host commands taken, malformed ones included, modulo 65,536
 0x0C     ``LOOKUP_MAX``         RO, clear  0       largest uncontended lookup latency in cycles
 0x0D     ``WRITE_MAX``          RO, clear  0       largest write time in cycles
 0x0F     ``BIST_CYCLES``        RO         0       self-test length in cycles
@@ -571,7 +587,8 @@ before the edge at which the read is applied, and does not change it. Because
 the flag is set before the ``ERROR`` record enters the record queue, a read
 frame whose 8th rising edge of ``spi_sck`` comes after the first byte of that
 record has moved on ``res_data`` returns bit 5 set, unless a write to
-``STATUS`` was applied between the two.
+``STATUS`` was applied after the edge at which the merge took the record and
+before the read.
 
 9.4 MISO in each mode
 ---------------------

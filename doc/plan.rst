@@ -102,14 +102,22 @@ write-back of each row from the overlap class alone. A covering extent is
 written back dirty. A head is written back with its new length, and its cut
 pages are pushed to the allocator's free queue. An interior extent is written
 back as pages owed (valid 0, dirty 1), with its page and length kept. A tail
-and an extension candidate are only remembered. After the pass the sequencer
-writes the tail trim, which needs rot(S+N) from the divider, and then either the
-extension, a new dirty descriptor in the first free slot, or nothing (a through
-record). The choice is made as the post-pass step begins. The extension is
-chosen when the allocator's current run still starts where the candidate's
-pages end and still holds N pages, and otherwise a free slot is used, so one
-reservation request serves either choice even when the run has changed during
-the pass.
+and an extension candidate are only remembered. The candidate is a valid dirty
+extent whose end E+L is S and for which L+N is at most 1023. Extents never
+overlap, so at most one lane reports it, and the merge keeps it.
+
+After the pass the sequencer writes the tail trim, which needs rot(S+N) from the
+divider, and then either the extension, a new dirty descriptor in the first free
+slot, or nothing (a through record). The choice is made as the post-pass step
+begins, and only when no extent covered the write. The sequencer adds the
+candidate's page and length, and chooses the extension when P+L is the start of
+the first run in the allocator's cache at that moment and that run holds N
+pages. The reservation then asks for N pages at P+L. Otherwise the new
+descriptor takes a cached run that holds N pages, and failing that the write
+goes through. One reservation request serves either choice. The run is
+compared in the sequencer after the pass rather than in the lanes, because
+pages freed during the pass, such as the tail cut of the previous write, can
+move the first cached run.
 
 Pages owed keep the free queue bounded. One write can cut up to 1,023 extents,
 and the free map takes one word every two cycles, so the frees of interior
@@ -140,25 +148,26 @@ A fill or new write descriptor that the allocator refuses for want of a free
 run counts as a crossed page threshold while ``RECLAIM_PAGES`` is not 0. Frees
 of short extents can leave ``FREE_PAGES`` above the threshold with no run long
 enough for a fill, and no other condition would then start reclaim. The
-shortage clears when a reservation succeeds or a reclaim pass changes
-something.
+shortage clears when a fill or a new write descriptor gets its pages, or when a
+reclaim pass changes something.
 
 2.5 Allocator
 -------------
 
 The allocator alone owns the free map (one bit per page, 1 = free, page 16w+b
 in word w bit b). A reservation takes the first N pages of the first cached run
-that holds N pages at once, and queues the map marks. Frees enter an
-eight-entry queue. Marks and frees are read-modify-writes of single words, and
-the scan uses the idle port cycles. A scan starts only when no mark or free is
-pending, records the reservations made while it runs, and cuts each of them out
-of the runs it found, so that no page can be cached while it is reserved or
-owned. A reservation request is acknowledged exactly two cycles after it
-rises. A scan hand-over that meets an accepted request waits one cycle, so the
-request is granted from the cache that it was qualified against. A free written
-into a word that the scan has already read restarts the scan, so the cache
-holds the longest free run within 600 idle cycles (528 was the worst seen in
-the allocator's unit bench).
+that holds N pages at once, and queues the map marks. The reservation of an
+extension names its first page and is granted only from a run that starts
+there. Frees enter an eight-entry queue. Marks and frees are read-modify-writes
+of single words, and the scan uses the idle port cycles. A scan starts only
+when no mark or free is pending, records the reservations made while it runs,
+and cuts each of them out of the runs it found, so that no page can be cached
+while it is reserved or owned. A reservation request is acknowledged exactly
+two cycles after it rises. A scan hand-over that meets an accepted request
+waits one cycle, so the request is granted from the cache that it was qualified
+against. A free written into a word that the scan has already read restarts the
+scan, so the cache holds the longest free run within 600 idle cycles (528 was
+the worst seen in the allocator's unit bench).
 
 A refusal is reported as a shortage only when the cache was exact as the
 request was accepted, that is with no scan running, no mark or free pending and
