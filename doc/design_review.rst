@@ -23,7 +23,11 @@ the requirements, the specification and the grade's limits. The plan went
 to the reviewer after the grade's first synthesis and placement trial, and
 the findings came back while the first trial of its clock tree and routing
 ran, before any layout setting was chosen from that trial. Its cases are
-listed as G1 to G7.
+listed as G1 to G7. The repair of the write extension (specification,
+section 2.3) was reviewed by a reviewer who had no part in it, working from
+the requirements, the interface and design specifications and the RTL
+change, after the change and its two unit bench cases were written and
+before the layouts were judged. Its cases are listed as X1 to X3.
 Each row below gives the failing case, its severity, the fix now in
 the specification (or the reason for none) and the test or run that covers it.
 
@@ -482,3 +486,18 @@ the specification (or the reason for none) and the test or run that covers it.
      - minor
      - Section 10.1 states both. The rate is measured on the bench's workload.
      - bench figure ``lookups_per_second`` of ``kilsyth_150``
+   * - X1
+     - The extension's page end is added and compared with the run's start after the pass, on the path from the merge's candidate register to the allocator's request and the lanes' write-back registers. The sequencer synthesized alone in area mode at 6.667 ns made that path about 1.2 ns longer, against the grade's +0.145 ns before the repair.
+     - minor
+     - No change. The choice cannot move a cycle later, because the write time already stands at its bound of 520 cycles, and every level that builds the RTL is laid out and timed again.
+     - slack of ``kilsyth``, ``kilsyth_eco1`` and ``kilsyth_150`` at sign-off
+   * - X2
+     - An extension's reservation leaves the page shortage standing. With ``RECLAIM_PAGES`` at 4, a read answered ``READ_THROUGH`` raises it, the extension that follows keeps it, and the reclaim pass that it starts drops a clean fill that a later read expected to hit. The chip behaved so before the repair.
+     - minor
+     - The interface specification, section 6.7, and the specification, section 2.4, state that the shortage ends when a fill or a new descriptor gets its pages. The RTL is not changed.
+     - a unit bench run of the case, which is not kept
+   * - X3
+     - The extension is judged against the first cached run alone, although the allocator grants at any cached run that starts at the page named. When the first run is short and the second starts at the candidate's page end, the write gets a new descriptor at that page, with the record of an extension.
+     - minor
+     - The interface specification, section 6.5, names the first run of the allocator's cache.
+     - no test, because the engine unit bench's stand-in allocator reports a single run
