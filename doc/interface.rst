@@ -368,10 +368,13 @@ allocator has written the free map, which can happen before the controller has
 made the transfers that earlier records name for it (section 5.4 makes this
 safe). The allocator keeps a cache of up to four free runs, which it refreshes
 from the free map in idle cycles, and hands out pages from the first of them
-that holds enough. After 600 idle ``core_clk`` cycles the first run of the
-cache is the longest free run of the map, up to 4,096 pages, so a fill of N
-pages succeeds after such an idle time whenever the map holds N consecutive
-free pages and a slot is free.
+that holds enough. While four earlier reservations still wait to be marked in
+the free map, it refuses every reservation, and the command is answered as if
+no run held its pages, though the refusal is not a page shortage (section 6.7).
+After 600 idle ``core_clk`` cycles the first run of the cache is the longest
+free run of the map, up to 4,096 pages, so a fill of N pages succeeds after
+such an idle time whenever the map holds N consecutive free pages and a slot is
+free.
 
 6.7 Destage and reclaim
 -----------------------

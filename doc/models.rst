@@ -104,7 +104,11 @@ run. It passed in the run of section 4.
 The model leaves out extents longer than two sectors, head and tail trims in
 the same write (one cannot occur with two blocks), rotational order, the
 thresholds that start background passes, and the byte format of records.
-Writes longer than 1,023 sectors cannot occur at this size.
+Writes longer than 1,023 sectors cannot occur at this size. No record waits
+for room, because the model takes a command only when the record list can hold
+its whole group. In the chip a group can hold up to 1,023 records against 128
+in the hit list, and records that find it full wait in the chip (interface
+specification, section 7).
 
 3. Pass model
 =============
@@ -124,18 +128,20 @@ head                   written back as [E, S), free of the rest pushed at
                        the write-back
 interior               written back as an owed row (valid 0, dirty 1), no free
 tail                   left alone, trimmed after the pass
-extension candidate    reported only (dirty, E+L = S, pages end at the run
-                       latched at pass start, run length at least N,
-                       L+N at most the maximum length)
+extension candidate    reported only (dirty, E+L = S, L+N at most the
+                       maximum length)
 free slot              the first one is remembered
 =====================  =====================================================
 
 After the pass, the tail is trimmed to [S+N, E+L) with the position of S+N and
 its head pages are freed. Then, unless an extent covered the write, the
-candidate is extended with a grant at the latched run start. When that grant
-is refused, a new dirty descriptor is written into the first free slot, and
-failing that the write goes through. A pass starts only when the free queue
-has two entries free, for the head and the tail.
+candidate is extended when its page end P+L is the start of the cached run at
+that step and the run holds N pages, with a grant of N pages at P+L.
+Otherwise a new dirty descriptor is written into the first free slot, and
+failing that the write goes through. One allocator request serves either
+choice, so an extension that the allocator refuses goes through. A pass
+starts only when the free queue has two entries free, for the head and the
+tail.
 
 The allocator runs beside the passes. A grant takes pages from the start of
 the cached run and queues a mark. Marks and frees are written to the free map
@@ -181,8 +187,20 @@ position follows the start                        invariant, every state
 no dirty sector lost                              invariant between passes
 no extension while another extent covers the      assertion at each extension
 write (case R1 of the design review)
+the extension is taken whenever the write order   assertion after the pass
+of the interface specification, section 6.5,
+calls for it
 no push into a full free queue                    assertion at each push
 ================================================  =====================================
+
+The extension check judges the write order from the directory and the cached
+run as they stand after the pass, not from the lanes' reports. It calls for
+the extension when no valid extent covers the write, a valid dirty extent
+ends at S and is not a head cut by this write, its pages end at the start of
+the cached run, the run holds N pages, L+N is at most the maximum length and
+the mark queue has room. The last condition is that of the interface
+specification, section 6.6, under which the allocator refuses every
+reservation while its mark queue is full.
 
 3.4 Left out
 ------------
@@ -192,6 +210,11 @@ stalls (a write pass has none), the stream table, destage order and the
 prefetch flag. The cache holds one run instead of four. Every row is read
 once and written back once, and no row uses another row's result, so no
 bypass is needed between rows and none is modelled.
+
+At the longest extent of 2 a cut head keeps one block and the write that cuts
+it is two blocks long, so the head never meets the length condition and the
+rule that a cut head is never extended is not exercised. The run with
+``MAXLEN`` 3 in section 4 exercises it.
 
 4. Results
 ==========
@@ -211,12 +234,14 @@ Run                              States        Rules fired   Time (s)  Result
 ===============================  ============  ============  ========  ===================
 ``messages``                     12,826,291    44,151,023    128       no error
 ``messages`` with drain          12,826,291    44,151,023    481       no error
-``pass``                         21,508,209    51,249,810    246       no error
+``pass``                         18,323,142    45,676,020    196       no error
+``pass`` with ``MAXLEN`` 3       21,469,707    53,256,261    238       no error
 ``messages_pages_only``          247,600       641,669       5         fails (5.1)
 ``messages_pages_only_misses``   26,200        54,619        0         fails (5.2)
 ``messages_blocks_only``         125,922       311,376       2         fails (5.3)
-``pass_extend_in_pass``          99,216        192,544       3         fails (5.4)
-``pass_free_interior``           15,866        27,467        0         fails (5.5)
+``pass_extend_in_pass``          84,376        174,786       3         fails (5.4)
+``pass_run_latched``             625,307       1,287,550     19        fails (5.9)
+``pass_free_interior``           14,148        25,977        0         fails (5.5)
 ``pass_scan_early``              369           498           0         fails (5.6)
 ``pass_scan_keeps_reserved``     313           433           0         fails (5.7)
 ``pass_free_before_mark``        58            70            0         fails (5.8)
@@ -224,7 +249,9 @@ Run                              States        Rules fired   Time (s)  Result
 
 At four blocks the pass model did not finish within five minutes. With three
 blocks and a mark queue of two it took 287 s, too close to the limit, so the
-mark queue holds one entry.
+mark queue holds one entry. The run with ``MAXLEN`` 3 is made by hand for the
+same reason. It is the only run in which a head cut by the write is short
+enough to be extended.
 
 5. Counterexamples
 ==================
@@ -233,7 +260,10 @@ Each counterexample is given with the variant that produces it, followed by a
 directed case for the chip testbench. The cases of sections 5.4 to 5.7 stand
 in the benches, 5.4 in bench run ``writes`` (case R1), 5.5 in the engine unit
 bench, and 5.6 and 5.7 in the scan race case of the allocator unit bench. The
-cases of sections 5.1 to 5.3 and 5.8 have no directed case in the benches.
+fault of section 5.9 stands in the engine unit bench as two cases that reach
+it through a tail cut rather than a scan. The cases of sections 5.1 to 5.3 and
+5.8, and the chip bench case of section 5.9, have no directed case in the
+benches.
 
 5.1 Ordering by pages alone, fill overtakes destage
 ---------------------------------------------------
@@ -357,6 +387,26 @@ wait 600 idle cycles. Four reads of 1,023 sectors at new LBAs far apart must
 each get ``READ_FILL``. ``FREE_PAGES`` counts grants and frees rather than
 map bits, so it cannot show the loss.
 
+5.9 Extension judged against the run at pass start
+--------------------------------------------------
+
+With ``RUN_TESTED_AT_END`` false, each lane tests the run latched when the
+pass began. A fill of [0, 1) takes page 0, and a write of [1, 2) takes page 1
+as a new descriptor while a scan runs, so the scan drops the run it found and
+the cache is left empty. A write of [2, 3) then starts with the cache empty,
+and no lane reports [1, 2) as a candidate. A new scan ends during the pass
+with [2, 4), which starts at the page end of [1, 2), but the write takes a new
+descriptor instead of extending [1, 2). The shipped design reports the
+candidate without the run and tests the run only after the pass.
+
+Bench case: leave 16 pages free as in section 5.3, then write A = [100, 108)
+and X = [300, 308), which take those 16 pages. A write of [296, 304) cuts X
+back to [304, 308), frees the 4 pages that follow A's pages and goes through.
+B = [108, 112) follows at once, so that the freed pages can reach the cache
+while its pass runs. B must get either ``WRITE_THROUGH`` or a ``WRITE_ALLOC``
+at A's page end, and after a ``WRITE_ALLOC`` a read of [100, 112) must get
+exactly one ``READ_HIT``.
+
 6. Rules for the specification
 ==============================
 
@@ -374,13 +424,15 @@ specification should state.
    ``READ_FILL`` has finished when its pages-to-host transfer has finished.
 5. A ``READ_AHEAD`` follows the last record of its read directly, with the
    read's tag, and is accepted by the controller only there.
-6. The chip takes a command only when the hit list can hold every record of
-   its group.
+6. Records that find the hit list full wait in the chip, in order, and none
+   is lost or sent twice. A group can hold up to 1,023 records, more than the
+   128 that the hit list holds.
 7. A clean extent may be reclaimed while transfers named for its pages are
    still outstanding, and its pages may be handed out again at once.
-8. An extension refused by the allocator, because the run has changed since
-   the pass started, falls back to a new descriptor and then to
-   ``WRITE_THROUGH``.
+8. The extension is chosen as the write pass ends, against the first cached
+   run as it stands then. When that run does not start where the candidate's
+   pages end, or holds fewer than N pages, the write takes a new descriptor,
+   and failing that ``WRITE_THROUGH``.
 9. A write pass starts only with two free queue entries free. An interior
    extent becomes an owed row, and its pages are free only after a reclaim
    pass has freed them, so ``FREE_PAGES`` excludes them until then. A

@@ -43,6 +43,7 @@ model-variants:
 	$(call model_variant,messages,messages_pages_only_misses,s/ORDER_BLOCKS *: true/ORDER_BLOCKS : false/,host read not given the newest data)
 	$(call model_variant,messages,messages_blocks_only,s/ORDER_PAGES *: true/ORDER_PAGES : false/,host read not given the newest data)
 	$(call model_variant,pass,pass_extend_in_pass,s/EXTEND_IN_PASS *: false/EXTEND_IN_PASS : true/,extension while another extent covers the write)
+	$(call model_variant,pass,pass_run_latched,s/RUN_TESTED_AT_END *: true/RUN_TESTED_AT_END : false/,extension missed while the run allows it)
 	$(call model_variant,pass,pass_free_interior,s/OWE_INTERIOR *: true/OWE_INTERIOR : false/;s/MAXLEN *: 2/MAXLEN : 3/,free queue overflow)
 	$(call model_variant,pass,pass_scan_early,s/SCAN_WAITS_FOR_MARKS *: true/SCAN_WAITS_FOR_MARKS : false/,cached run holds only idle pages)
 	$(call model_variant,pass,pass_scan_keeps_reserved,s/SCAN_DROPS_RESERVED *: true/SCAN_DROPS_RESERVED : false/,cached run holds only idle pages)

@@ -26,6 +26,7 @@ const
 
   -- Shipped design as below. Flipping any one of these must fail.
   EXTEND_IN_PASS      : false;
+  RUN_TESTED_AT_END   : true;
   OWE_INTERIOR        : true;
   SCAN_WAITS_FOR_MARKS: true;
   SCAN_DROPS_RESERVED : true;
@@ -97,6 +98,7 @@ var
   push       : array [Row] of array [Lane] of Span;
   pushing    : array [Row] of array [Lane] of boolean;
   covered    : boolean;
+  head_cut   : boolean;
   tail       : Place;
   candidate  : Place;
   slot       : Place;
@@ -180,7 +182,7 @@ end;
 -- Allocator grant
 -- ----------------------------------------------------------------------------
 
-procedure Grant(length: Length; at_run: boolean; at: Page; var ok: boolean; var first: Page);
+procedure Grant(length: Length; at_run: boolean; at: Pages; var ok: boolean; var first: Page);
 begin
   ok := cache.length >= length & mark_count < MARK_QUEUE & (!at_run | cache.start = at);
   if ok then
@@ -416,8 +418,11 @@ ruleset s: Block; n: Length do
     cycle := 0;
     start := s;
     count := n;
-    run := cache;
+    if !RUN_TESTED_AT_END then
+      run := cache;
+    end;
     covered := false;
+    head_cut := false;
     tail.present := false;
     candidate.present := false;
     slot.present := false;
@@ -475,6 +480,7 @@ begin
           push[r][l].page := d.page + start - d.start;
           push[r][l].length := finish - start;
           pushing[r][l] := true;
+          head_cut := true;
         elsif start < d.start & d.start < start + count & start + count < finish then
           tail.present := true;
           tail.row := r;
@@ -488,8 +494,8 @@ begin
             push[r][l].length := d.length;
             pushing[r][l] := true;
           end;
-        elsif d.dirty & finish = start & run.length >= count
-              & d.page + d.length = run.start & d.length + count <= MAXLEN then
+        elsif d.dirty & finish = start & d.length + count <= MAXLEN
+              & (RUN_TESTED_AT_END | (run.length >= count & d.page + d.length = run.start)) then
           candidate.present := true;
           candidate.row := r;
           candidate.lane := l;
@@ -517,7 +523,7 @@ begin
 
     -- The lane extends on its own, knowing nothing of later rows.
     if EXTEND_IN_PASS & candidate.present & candidate.row = r then
-      Grant(count, true, run.start, ok, first);
+      Grant(count, true, bank[r][candidate.lane].page + bank[r][candidate.lane].length, ok, first);
       if ok then
         assert forall rr: Row do forall ll: Lane do
                  !bank[rr][ll].valid
@@ -561,14 +567,35 @@ rule "write pass allocates"
   busy & cycle = ALLOCATE_CYCLE
 ==>
 var cached: boolean;
+    allowed: boolean;
+    extend: boolean;
+    ending: 0 .. PAGES + MAXLEN;
     ok: boolean;
     first: Page;
 begin
   cached := covered | extended;
 
+  -- extension owed, judged from the directory and the live run
+  allowed := !head_cut & cache.length >= count & mark_count < MARK_QUEUE
+             & !(exists r: Row do exists l: Lane do
+                   bank[r][l].valid & bank[r][l].start <= start
+                   & start + count <= bank[r][l].start + bank[r][l].length
+                 endexists endexists)
+             & (exists r: Row do exists l: Lane do
+                  bank[r][l].valid & bank[r][l].dirty
+                  & bank[r][l].start + bank[r][l].length = start
+                  & bank[r][l].length + count <= MAXLEN
+                  & bank[r][l].page + bank[r][l].length = cache.start
+                endexists endexists);
+
   -- extension only when nothing covered the write
+  extend := false;
   if !cached & candidate.present then
-    Grant(count, true, run.start, ok, first);
+    ending := bank[candidate.row][candidate.lane].page + bank[candidate.row][candidate.lane].length;
+    extend := cache.length >= count & ending = cache.start;
+  end;
+  if extend then
+    Grant(count, true, ending, ok, first);
     if ok then
       assert forall r: Row do forall l: Lane do
                !bank[r][l].valid
@@ -577,12 +604,15 @@ begin
              endforall endforall
         "extension while another extent covers the write";
       bank[candidate.row][candidate.lane].length := bank[candidate.row][candidate.lane].length + count;
+      extended := true;
       cached := true;
     end;
   end;
+  assert !allowed | extended "extension missed while the run allows it";
 
   -- new descriptor in the first free slot
-  if !cached & slot.present then
+  -- One request serves either choice, so a refused extension goes through.
+  if !cached & !extend & slot.present then
     Grant(count, false, 0, ok, first);
     if ok then
       bank[slot.row][slot.lane].valid := true;
@@ -611,6 +641,7 @@ begin
   undefine push;
   undefine pushing;
   undefine covered;
+  undefine head_cut;
   undefine tail;
   undefine candidate;
   undefine slot;
@@ -655,6 +686,7 @@ begin
   undefine push;
   undefine pushing;
   undefine covered;
+  undefine head_cut;
   undefine tail;
   undefine candidate;
   undefine slot;
