@@ -240,6 +240,45 @@ if {$best eq ""} {
 dict set nets register_clock $best
 puts "ECO: tap register_clock   [$best getName]"
 
+# Reset of the new register: the nearest net of the tapped reset net's buffer
+# stage with a free load, which keeps the kit's fanout of 8. The stage is the
+# tapped net, the net that feeds its buffer, and every net that a buffer on
+# that feeding net drives.
+set tapped [dict get $nets register_reset]
+set stage [list $tapped]
+set first [[driver_of $tapped] getInst]
+if {[string match sg13g2_buf_* [[$first getMaster] getName]]} {
+  set feed [pin_net $first A]
+  lappend stage $feed
+  foreach iterm [$feed getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set net [pin_net $inst X]
+      if {$net ni $stage} {
+        lappend stage $net
+      }
+    }
+  }
+}
+set best ""
+foreach net $stage {
+  if {[llength [$net getITerms]] > 8} {
+    continue
+  }
+  lassign [location [[driver_of $net] getInst]] dx dy
+  lassign [location $flop] fx fy
+  set distance [expr {abs($dx - $fx) + abs($dy - $fy)}]
+  if {$best eq "" || $distance < $best_distance} {
+    set best $net
+    set best_distance $distance
+  }
+}
+if {$best eq ""} {
+  utl::error FLW 708 "No reset net with a free load beside [$tapped getName]"
+}
+dict set nets register_reset $best
+puts "ECO: tap register_reset   [$best getName]"
+
 foreach {gate master pins} $fix_gates {
   set inst [dict get $placed $gate]
   lassign [location $inst] x y
