@@ -67,39 +67,46 @@ global_route -start_incremental
 # The repairs leave clock nets alone. A leaf whose registers were spread by
 # placement after the plan can pass the clock slew limit at the typical
 # corner, so in the functional round every buffer that drives register clock
-# pins slower than ECO_CLOCK_SLEW at the slow corner is made one size larger.
+# pins slower than ECO_CLOCK_SLEW at the slow corner is made one size larger,
+# and the round is repeated, because a leaf far over the limit can need two
+# sizes.
 if {$mode eq "func"} {
   set sizes $::env(CLOCK_BALANCE_CELLS)
-  set leaves [dict create]
-  foreach pin [get_pins -quiet {*/CLK */GATE_N}] {
-    if {[string match *slgcp* [get_property [get_property $pin instance] ref_name]]
-        || [get_property $pin clocks] eq ""} {
-      continue
-    }
-    set slew [get_property $pin slew_max_rise]
-    if {$slew eq "" || $slew <= $::env(ECO_CLOCK_SLEW)} {
-      continue
-    }
-    set iterm [$block findITerm [get_full_name $pin]]
-    foreach load [[$iterm getNet] getITerms] {
-      if {[$load isOutputSignal]} {
-        dict set leaves [[$load getInst] getName] $slew
+  set grown 1
+  while {$grown} {
+    set grown 0
+    set leaves [dict create]
+    foreach pin [get_pins -quiet {*/CLK */GATE_N}] {
+      if {[string match *slgcp* [get_property [get_property $pin instance] ref_name]]
+          || [get_property $pin clocks] eq ""} {
+        continue
+      }
+      set slew [get_property $pin slew_max_rise]
+      if {$slew eq "" || $slew <= $::env(ECO_CLOCK_SLEW)} {
+        continue
+      }
+      set iterm [$block findITerm [get_full_name $pin]]
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isOutputSignal]} {
+          dict set leaves [[$load getInst] getName] $slew
+        }
       }
     }
-  }
-  dict for {name slew} $leaves {
-    set inst [$block findInst $name]
-    set master [[$inst getMaster] getName]
-    set index [lsearch $sizes $master]
-    if {$index <= 0} {
-      puts "ECO: clock slew [format %.3f $slew] ns below $name ($master), no larger size"
-      continue
+    dict for {name slew} $leaves {
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      set index [lsearch $sizes $master]
+      if {$index <= 0} {
+        puts "ECO: clock slew [format %.3f $slew] ns below $name ($master), no larger size"
+        continue
+      }
+      set larger [lindex $sizes [expr {$index - 1}]]
+      $inst setDoNotTouch 0
+      replace_cell $name $larger
+      $inst setDoNotTouch 1
+      puts "ECO: clock slew [format %.3f $slew] ns below $name, $master to $larger"
+      set grown 1
     }
-    set larger [lindex $sizes [expr {$index - 1}]]
-    $inst setDoNotTouch 0
-    replace_cell $name $larger
-    $inst setDoNotTouch 1
-    puts "ECO: clock slew [format %.3f $slew] ns below $name, $master to $larger"
   }
 }
 
