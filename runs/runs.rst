@@ -80,6 +80,12 @@ g150-h2      cd6e7f4  GDS              +0.15    0.0      +0.05    0         0   
 signoff-10   ece98a8  sign-off         +0.15    0.0      +0.05    0         0     0.84 cells  release_1_5
 release-1.5  3e84a76  release          +0.15    0.0      +0.05    0         0     0.84 cells  release_1_5
 extra-drc-5  cd6e7f4  extra DRC        --       --       --       --        0     --          release_1_5
+rebuild-13   8d9afe5  GDS              +0.16    0.0      +0.05    0         --    0.84 cells  extension_repair
+ext-1        a3276e4  GDS              +0.21    0.0      +0.06    0         --    0.84 cells  extension_repair
+g150-ext-1   a3276e4  GDS              +0.18    0.0      +0.05    0         --    0.84 cells  extension_repair
+signoff-11   f977427  sign-off         +0.21    0.0      +0.06    0         0     0.84 cells  extension_repair
+eco1-11      9855267  sign-off         +0.21    0.0      +0.06    0         0     0.84 cells  extension_repair
+g150-11      8b989e9  sign-off         +0.14    0.0      +0.05    0         0     0.84 cells  extension_repair
 ===========  =======  ===============  =======  =======  =======  ========  ====  ==========  =================
 
 The DRC column of signoff-1 reads n/f because its DRC deck had not finished
@@ -183,3 +189,15 @@ SIGNOFF FAIL on the five pending rows of the bench's watchdog, which
 release bars do not accept. Extra-drc-5 ran the kit's extra rule decks on
 the grade's GDS from the project's own build, whose final DEF is
 byte-identical to signoff-10's, and all six ended with no marker.
+
+Rebuild-13 built commit 8d9afe5, the last before the repair of the write
+extension, on a new machine, and its final DEF was byte-identical to
+release 1.3's, so its figures are those of signoff-8. Ext-1 and g150-ext-1
+are the project's own builds of the repaired RTL, judged by the command's
+slack, electrical, power and IR checks alone. Signoff-11 built commit
+f977427 from a clean checkout. The chip's sign-off run was stopped by the
+kernel for lack of memory and made again in the same clone, and its row is
+that of the repeated run. Eco1-11 and g150-11 are metal revision 1 and the
+grade judged again in the same clone after commits 9855267 and 8b989e9
+mended the revision's fanout and the grade's clock slew, on which the first
+runs of signoff-11 failed (record extension_repair).
