@@ -29,7 +29,7 @@ are those of the current netlist, as the floorplan report gives them.
 =====================================  ================  =================
 Figure                                 Derivation        Value (um)
 =====================================  ================  =================
-side for 53% utilization               sqrt((766,655 +   1,768.54
+side for 53% utilization               sqrt((758,564 +   1,764.22
                                        869,838) / 0.53
                                        + 40,000)
 side for the bank column               8 x 118.78 +      1,599.38
@@ -496,43 +496,45 @@ through buffers and clock gates, and crosses a test multiplexer only on the
 input that the functional mode selects. A sink in a lane channel is counted
 under its channel, which the script finds from the positions of the banks.
 The other sinks are counted by unit. The counts below are those of the
-current netlist, as the tree stage prints them.
+netlist of signoff-11, as the tree stage prints them.
 
 =========  ==========================================  =====================
 Clock      Region                                      Sinks
 =========  ==========================================  =====================
-core_clk   lane channels 0 to 3                        401, 662, 548, 470
-core_clk   engine, allocator, stream table and hit     4,234
+core_clk   lane channels 0 to 3                        423, 666, 535, 485
+core_clk   engine, allocator, stream table and hit     4,194
            list, in the logic region
-core_clk   self-test controller and collars            502
+core_clk   self-test controller and collars            501
 core_clk   SPI registers, servo sampler and resets     82
 core_clk   command FIFO read side                      61
 core_clk   lockup latch                                1
 core_clk   SRAM clock pins (10 macros)                 20
-bus_clk    command and result ports                    316
-bus_clk    hit list read side, resets, lockup latch    49
+bus_clk    command and result ports                    320
+bus_clk    hit list read side, resets, lockup latch    45
 bus_clk    hit-list port B clock pins                  2
 spi_sck    SPI port                                    57
 =========  ==========================================  =====================
 
-Of the 6,961 core_clk registers, 4,801 hang directly on the pad net after
-synthesis and 2,160 behind the eight lane clock gates. About 61% stand in
-the logic region west of the bank column, 30% in the four lane channels and
-the rest along the north edge of the logic region. The core_clk pad stands
-on the north edge at x = 1,288 um, above the east end of the logic region.
-On the placement of this release the farthest clock pins lie 2,386 um of
-Manhattan distance from the pad, at the east end of lane channel 0, and
-2,343 um in the south-west of the logic region (a spare register there). A
-trunk into channel 0 or 1 is longer again, because it runs down the corridor
-west of the bank column (section 6.3).
+The netlist of signoff-11 has 6,948 core_clk registers, 30% of them in the
+four lane channels. In the netlist of release 1.3, 4,801 of its 6,961
+core_clk registers hung directly on the pad net after synthesis and 2,160
+behind the eight lane clock gates, and about 61% stood in the logic region
+west of the bank column, 30% in the lane channels and the rest along the
+north edge of the logic region. The core_clk pad stands on the north edge
+at x = 1,288 um, above the east end of the logic region. On the placement
+of release 1.3 the farthest clock pins lay 2,386 um of Manhattan distance
+from the pad, at the east end of lane channel 0, and 2,343 um in the
+south-west of the logic region (a spare register there). A trunk into
+channel 0 or 1 is longer again, because it runs down the corridor west of
+the bank column (section 6.3).
 
 6.2 Structure
 -------------
 
 Every register on the pad net is reached through six levels of buffers,
 each with a fanout of at most 8, which is the kit's fanout limit. The levels
-are listed below from the pad down, with the cell of each and its count on
-the current netlist.
+are listed below from the pad down, with the cell of each and its count in
+signoff-11.
 
 ==============  =====================  =======  ===========================================
 Level           Cell                   Count    Drives
@@ -548,7 +550,7 @@ root            ``sg13g2_buf_16``,     10       the trunk to one region buffer, 
 region buffer   ``sg13g2_buf_16``      10       up to 8 taps, at their centroid
 tap             ``sg13g2_buf_8``,      133      up to 8 leaves, at the centroid of up to
                 sized by the balance            64 registers
-leaf            ``sg13g2_buf_2``, or   961      up to 8 clock pins
+leaf            ``sg13g2_buf_2``, or   966      up to 8 clock pins
                 ``sg13g2_buf_4``
                 where its pins span
                 more than 120 um
@@ -558,11 +560,11 @@ The groups are cut geometrically. The registers of each region (each lane
 channel, and the logic region) are halved along the longer side of their
 bounding box at the median, again and again, until each group holds at most
 64, and each such group becomes a tap. Its registers are halved in the same
-way into leaves of at most 8, and the taps of a region into groups of at
-most 8 that each get a region buffer. The 4,801 registers on the pad net
-give 78 taps in 10 region groups. A group of 64 registers spans about 150
-by 150 um in the logic region and 400 by 80 um in a channel, so a leaf's
-pins lie within about 40 um and a tap's leaves within about 200 um.
+way into leaves of at most 8, and the taps of a region into groups of at most
+8 that each get a region buffer. In release 1.3 the 4,801 registers on the pad
+net gave 78 taps in 10 region groups. A group of 64 registers spans about 150
+by 150 um in the logic region and 400 by 80 um in a channel, so a leaf's pins
+lie within about 40 um and a tap's leaves within about 200 um.
 
 A path from the pad to a register passes the pad buffer, a root buffer, the
 root, the region buffer, the tap and the leaf, six buffers. A path through a
@@ -615,14 +617,13 @@ limits.
 Each lane's clock gate serves 270 registers, which placement spreads over the
 logic region and up to three lane channels. The registers of each gate are
 cut, inside each region, into groups of at most 64 in the same way as the
-taps. The group nearest the gate stays on it and the gate moves to the
-group's centroid, and every other group gets a copy of the gate with the same
-clock, enable and test enable inputs, placed at its centroid. The 8 gates
-become 48 (40 copies on the current netlist), and none of their branches
-crosses a bank row. The test enable of a copy comes from the nearest net of
-the held scan_en tree with room for one more load. Where every net is full,
-the nearest one gets a buffer that takes over two of its loads and also
-drives the copy.
+taps. The group nearest the gate stays on it and the gate moves to the group's
+centroid, and every other group gets a copy of the gate with the same clock,
+enable and test enable inputs, placed at its centroid. The 8 gates become 49
+(41 copies in signoff-11), and none of their branches crosses a bank row. The
+test enable of a copy comes from the nearest net of the held scan_en tree with
+room for one more load. Where every net is full, the nearest one gets a buffer
+that takes over two of its loads and also drives the copy.
 
 A gate drives one tap, which drives the leaves of its group. The gate,
 ``sg13g2_slgcp_1``, takes about 0.2 ns at the slow corner with that load,
@@ -661,19 +662,19 @@ the north of the logic region, so it gets three region buffers, and the SPI
 tree one. Below its multiplexer each tree thus has four levels, which is the
 figure that the clock target check holds them to.
 
-The core_clk input of each multiplexer is placed once the balance of
-section 6.7 has run. The functional timing gives the delay from the
-multiplexer's input to its registers (about 1.0 ns for the bus tree). The core_clk input is moved
-to the pad buffer or root buffer net whose arrival with that delay comes
+The core_clk input of each multiplexer is placed once the balance of section
+6.7 has run. The functional timing gives the delay from the multiplexer's
+input to its registers (about 1.0 ns for the bus tree). The core_clk input is
+moved to the pad buffer or root buffer net whose arrival with that delay comes
 nearest the mean of the core_clk registers. A trunk or region net is not
 taken, because a load added there after the balance makes that one region
-late. On the placement of release 1.0 the SPI multiplexer went onto one
-trunk when trunks were allowed, and that region's taps came out 0.126 ns
-later than the balance had fitted them, against about 0.06 ns for the other
-regions. In shift and self-test modes the bus and SPI registers arrive with
-the core_clk registers to within about 0.1 ns on this placement. Scan
-chains change domain only through a lockup latch, which holds the data for
-half a cycle, so hold along the chains does not depend on this balance.
+late. On the placement of release 1.0 the SPI multiplexer went onto one trunk
+when trunks were allowed, and that region's taps came out 0.126 ns later than
+the balance had fitted them, against about 0.06 ns for the other regions. In
+shift and self-test modes the bus and SPI registers arrive with the core_clk
+registers to within about 0.1 ns on the placement of release 1.3. Scan chains
+change domain only through a lockup latch, which holds the data for half a
+cycle, so hold along the chains does not depend on this balance.
 
 6.7 Balance
 -----------
@@ -695,12 +696,12 @@ after the tree builder has run, on placement estimates at the slow corner:
    the same cells that brings the mean of its registers nearest the target.
    A tap may end larger or smaller than the plan's buffer of 8.
 
-The balance raises the mean arrival of the registers from 1.679 to 1.787 ns
-on the current placement, and the SRAM branches and the multiplexers, added
-after it, to 1.858 ns (placement estimates, tree stage log). Its fit holds on placement estimates only. Once
-routed, the trunks of the far regions take 0.1 to 0.3 ns more than
-estimated, so the routed skew (0.386 ns) is larger than the 0.26 ns that
-the tree stage reads (section 6.12).
+The balance raises the mean arrival of the registers from 1.678 to 1.780 ns
+on the placement of signoff-11, and the SRAM branches and the multiplexers,
+added after it, to 1.864 ns (placement estimates, tree stage log). Its fit
+holds on placement estimates only. Once routed, the trunks of the far regions
+take 0.1 to 0.3 ns more than estimated, so the routed skew (0.321 ns, section
+6.12) is larger than the balance leaves.
 
 6.8 Insertion delay, skew and OCV
 ---------------------------------
@@ -745,8 +746,8 @@ release 1.2 figure. Section 6.10 counts the SRAM inputs in the same way.
 
 The clock network's power at the fast corner is that of its cells and of the
 wire and pin capacitance that they switch every cycle. The table below gives
-it by level, from the cells and loads of the tree on the current placement,
-with placement estimates and the clock's own activity.
+it by level, from the cells and loads of the tree on the placement of release
+1.3, with placement estimates and the clock's own activity.
 
 =================================  =======  ==========
 Level                              Cells    Power (mW)
@@ -768,7 +769,7 @@ at sign-off, against 17.5 mW as the goal. The workload power is then
 expected at about 111.4 mW, release 1.2's 112.07 mW less the 0.6 mW that the
 tree saves, before any power recovery, against 112 mW as the goal.
 
-The power of each cell in the sign-off run of signoff-8, at the fast corner
+The power of each cell in the sign-off run of signoff-11, at the fast corner
 with the workload's activity, gives the measured figures below, grouped by
 the same levels. The cell counts are those of the built tree.
 
@@ -776,28 +777,29 @@ the same levels. The cell counts are those of the built tree.
 Level                              Cells    Power (mW)
 =================================  =======  ==========
 clock pads                         3        0.02
-pad buffer, root buffers, SRAM     4        0.20
+pad buffer, root buffers, SRAM     4        0.21
 root
-roots                              10       0.69
-region buffers                     10       0.63
-taps                               133      2.94
-leaves and their clock pins        961      10.89
-clock gates                        48       0.34
+roots                              10       0.68
+region buffers                     10       0.62
+taps                               133      2.96
+leaves and their clock pins        966      11.10
+clock gates                        49       0.33
 bus and SPI tree buffers           6        0.07
-SRAM branches                      20       0.91
-total                                       16.70
+SRAM branches                      20       0.89
+total                                       16.89
 =================================  =======  ==========
 
-The taps take 0.78 mW more than planned and the leaves 0.51 mW more. After
-the balance the taps are 58 buffers of 8, as planned, 18 of 16, 41 of 4 and
-16 of 2, and the leaves 828 buffers of 2, 130 of 4 and 3 of 8. The plan's
-figures rest on placement estimates of the wires, and the difference was
-not broken down further. The total stays under the goal of 17.5 mW. The tree of release 1.2 drove its
-leaves through four more levels of inner buffers (4.74 mW by the same
-estimate, against 3.85 mW for the pad buffers, roots, region buffers and
-taps here), and it had to use leaves of 4 where the shorter insertion delay
-now allows leaves of 2. A buffer of 2 takes about half the internal energy
-of a buffer of 4 (0.013 against 0.025 pJ a transition at the fast corner).
+The taps take 0.80 mW more than planned and the leaves 0.72 mW more. In the
+final database the taps are 56 buffers of 8, as planned, 16 of 16, 30 of 4 and
+31 of 2, and the leaves 794 buffers of 2, 171 of 4 and 1 of 8. The plan's
+figures rest on placement estimates of the wires, and the difference was not
+broken down further. The total stays under the goal of 17.5 mW. The tree of
+release 1.2 drove its leaves through four more levels of inner buffers (4.74
+mW by the same estimate, against 3.85 mW for the pad buffers, roots, region
+buffers and taps here), and it had to use leaves of 4 where the shorter
+insertion delay now allows leaves of 2. A buffer of 2 takes about half the
+internal energy of a buffer of 4 (0.013 against 0.025 pJ a transition at the
+fast corner).
 
 6.10 Early SRAM branch
 ----------------------
@@ -818,11 +820,11 @@ buffer of 16 and of 8, and the choice whose lead comes nearest 0.8 ns
 from the pad choose first.
 
 The farthest banks, in channels 0 and 1, lie about 2,000 um of routed wire
-from the pad. On the current placement the four banks of channels 0 and 1
-and the free map take their branches from the pad buffer's net, with leads
-of 0.61 to 0.76 ns on placement estimates. Routed, the lane 1 bank's lead
-fell to 0.362 ns, the other nine SRAMs' stayed between 0.661 and 0.902 ns
-(section 6.12).
+from the pad. On the placement of signoff-11 the four banks of channels 0 and
+1 take their branches from the pad buffer's net, the free map and the banks
+of lanes 4 to 6 from the root buffers' nets and the other two SRAMs from the
+SRAM root, and the tree stage reads leads of 0.608 to 0.802 ns on placement
+estimates. Routed, every SRAM leads by 0.583 to 0.871 ns (section 6.12).
 
 At the slow corner an SRAM data input with ordinary slews needs 1.01 ns of
 hold, and its register's clock-to-output and wire give about 0.41 ns, so
@@ -860,31 +862,32 @@ values), and read setup at the slow corner about 0.05 ns better than it is.
 -------------------------
 
 The planned figures of this section are set against those of the routed
-layout of signoff-8 in the table below. The tree figures are the route
+layout of signoff-11 in the table below. The tree figures are the route
 figures at the slow corner with extracted wires and the LEF's via
 resistance, and the power is sign-off's at the fast corner.
 
 ==========================================  ==============  ==============
-Figure                                      Planned         Signoff-8
+Figure                                      Planned         Signoff-11
 ==========================================  ==============  ==============
-core_clk buffers, SRAM branch included      about 1,100     1,075
+core_clk buffers, SRAM branch included      about 1,100     1,080
 buffers from the pad to a register          6               6
-mean insertion, pad output to registers     about 1.30 ns   1.500 ns
-skew at the registers                       about 0.2 ns    0.323 ns
-SRAM lead                                   0.5 to 1.0 ns   0.359 to
-                                                            0.902 ns
+mean insertion, pad output to registers     about 1.30 ns   1.491 ns
+skew at the registers                       about 0.2 ns    0.321 ns
+SRAM lead                                   0.5 to 1.0 ns   0.583 to
+                                                            0.871 ns
 bus_clk and spi_sck levels                  4 and 5         4 and 5
-clock gate copies                           40              40
-clock network power                         about 17.0 mW   16.68 mW
+clock gate copies                           40              41
+clock network power                         about 17.0 mW   16.87 mW
 ==========================================  ==============  ==============
 
-The insertion delay is 0.2 ns over the plan, and the SRAM lead of the lane
-1 bank under it. The placement estimates that the balance and the SRAM
-branches are fitted to read the routed trunks 0.1 to 0.3 ns short, the more
-so for the long trunks into the lane channels, and the lane 1 bank's branch
-slipped by 0.31 ns at routing. Trials that balanced again on the global
+The insertion delay is 0.19 ns over the plan and 0.04 ns over the limit of
+1.45 ns. The placement estimates that the balance and the SRAM branches are
+fitted to read the routed trunks 0.1 to 0.3 ns short, the more so for the
+long trunks into the lane channels. Trials that balanced again on the global
 routes lengthened the insertion instead (run record "Clock tree of release
-1.3"), so these two targets of the clock target check stay open.
+1.3"), so this target of the clock target check stays open. Every SRAM lead
+now lies inside its window. In signoff-8 the branch of the lane 1 bank
+slipped by 0.31 ns at routing and its lead fell to 0.359 ns.
 
 6.13 Growth of the stock tree
 -----------------------------
@@ -935,18 +938,19 @@ rule M1.b next to Metal1 wires.
 -------
 
 ``flow/eco.tcl`` extracts the routed database, reports setup and hold at both
-corners, and repairs what the extracted wires show. In the functional round
-it first makes every buffer that drives register clock pins slower than
-0.21 ns at the slow corner one size larger, because sign-off limits clock
-slew to 0.15 ns at the typical corner, which the flow does not time, and
-after the repair it recovers power with the round's setup margin kept. It
-takes out the filler cells, repairs slew and load with a margin of 15% and then setup and hold,
-legalizes, strips the wires of every net whose pins were added, moved or
-removed, and routes those nets again before the filler cells go back. The
-margin covers sign-off's slow corner, which extracts with the maximum wire
-capacitance, about 11% above the flow's nominal rules. Hold is repaired to
-the margin of section 6.11. The ECO runs once for each mode below, each round
-on the result of the one before.
+corners, and repairs what the extracted wires show. In the functional round it
+first makes every buffer that drives register clock pins slower than 0.21 ns
+at the slow corner one size larger, and again while it stays slower and a
+larger size exists, because sign-off limits clock slew to 0.15 ns at the
+typical corner, which the flow does not time, and after the repair it recovers
+power with the round's setup margin kept. It takes out the filler cells,
+repairs slew and load with a margin of 15% and then setup and hold, legalizes,
+strips the wires of every net whose pins were added, moved or removed, and
+routes those nets again before the filler cells go back. The margin covers
+sign-off's slow corner, which extracts with the maximum wire capacitance,
+about 11% above the flow's nominal rules. Hold is repaired to the margin of
+section 6.11. The ECO runs once for each mode below, each round on the result
+of the one before.
 
 ======  ==========================  ===========================================
 Round   Constraints                 Reason
@@ -1054,8 +1058,8 @@ grid step, and each tile array is moved down onto the grid afterwards.
 8. Results at routing
 =====================
 
-The figures below are those of the signoff-8 build, made from a clean
-checkout of commit 0c33640, as ``make route-figures`` gives them. Timing in
+The figures below are those of the signoff-11 build, made from a clean
+checkout of commit f977427, as ``make route-figures`` gives them. Timing in
 the flow is taken with the functional constraints, with placement estimates
 at the tree, route estimates at global routing and extracted wires with the
 LEF's via resistance from detailed routing on, and with the hold margin of
@@ -1069,34 +1073,34 @@ names. The release 1.2 figures (signoff-5 build) are given beside them.
 Kind                                    Cells      Release    Note
                                                    1.2
 ======================================  =========  =========  ==============================
-logic, registers included               33,111     33,129     40 clock gate copies included
-tie cells of the logic                  1,716      1,716
-clock buffers and inverters             1,144      1,228      core_clk 1,075, bus_clk 58,
+logic, registers included               32,545     33,129     41 clock gate copies included
+tie cells of the logic                  1,728      1,716
+clock buffers and inverters             1,149      1,228      core_clk 1,080, bus_clk 58,
                                                               spi_sck 12
-hold buffers                            1,286      1,231      the stage logs report 43 at
-                                                              the tree, 1,157 at global
-                                                              routing, 68 and 20 in the
-                                                              ECO of func and mbist, none
-                                                              in shift
-setup repair buffers                    6,221      6,160
-design rule repair buffers              745        1,153      fanout, slew, capacitance and
+hold buffers                            1,134      1,231      the stage logs report 53 at
+                                                              the tree, 974 at global
+                                                              routing, and 73, 31 and 3 in
+                                                              the ECO of func, mbist and
+                                                              shift
+setup repair buffers                    6,116      6,160
+design rule repair buffers              768        1,153      fanout, slew, capacitance and
                                                               wire length
-scan cells of the flow                  1,071      1,071      lockup latches, scan_en
+scan cells of the flow                  1,070      1,071      lockup latches, scan_en
                                                               buffers, scan-out muxes
-antenna diodes                          12         15
+antenna diodes                          17         15
 spare cells and their ties              1,440      1,440      720 and 720
 SRAM macros                             10         10
 pad ring                                348        348        pads, bond pads, corners,
                                                               fillers
-filler cells                            353,111    350,866
+filler cells                            354,719    350,866
 ======================================  =========  =========  ==============================
 
-The core_clk leaves are 828 buffers of 2, 130 of 4 and 3 of 8 (the three
-that the ECO upsized for clock slew), and its taps 58 buffers of 8, 18 of
-16, 41 of 4 and 16 of 2. The power recovery of the ECO's functional round
-made 325 registers, 368 buffers, 264 inverters and 180 logic gates smaller
-and took 5,380 um2 off the cells that are not held (run record "Clock tree
-of release 1.3", section 7). At the tree stage it changed nothing.
+The clock leaves are 794 buffers of 2, 171 of 4 and 1 of 8 (the one that the
+ECO upsized for clock slew, ``clock_tap_78_leaf_2``), and the taps 56 buffers
+of 8, 16 of 16, 30 of 4 and 31 of 2. The power recovery of the ECO's
+functional round took the cells that are not held from 791,742 to 784,519 um2,
+and turned 278 registers of ``sg13g2_sdfrbpq_2`` into ``sg13g2_sdfrbpq_1``. At
+the tree stage it took them from 772,637 to 772,310 um2.
 
 The clock trees are given below at the slow corner with extracted wires, in
 ns from the clock edge at the pin. Arrivals are taken at the pad's output
@@ -1108,111 +1112,121 @@ clock's paths.
 =========  =========  =======  ======  =====  ===============  =====  ===============
 Clock      Registers  Buffers  Levels  Pad    Registers        Skew   SRAM lead
 =========  =========  =======  ======  =====  ===============  =====  ===============
-core_clk   6,961      1,075    6       2.584  3.928 to 4.250   0.323  0.359 to 0.902
-                                              (mean 4.084)            (20 pins)
-bus_clk    365        58       4       2.581  3.596 to 3.741   0.145  -0.037 (2 pins)
-spi_sck    57         12       5       2.636  3.545 to 3.652   0.106  no SRAM
+core_clk   6,948      1,080    6       2.584  3.946 to 4.267   0.321  0.583 to 0.871
+                                              (mean 4.075)            (20 pins)
+bus_clk    365        58       4       2.579  3.586 to 3.733   0.147  -0.033 (2 pins)
+                                              (mean 3.656)
+spi_sck    57         12       5       2.637  3.658 to 3.834   0.177  no SRAM
+                                              (mean 3.679)
 =========  =========  =======  ======  =====  ===============  =====  ===============
 
 The core_clk insertion delay, from the pad's output to the register mean, is
-1.500 ns. Release 1.2 read 1.663 ns by the same measure, and 1.584 ns with
-the flow's former via resistance.
+1.491 ns. The earlier build of signoff-8 read 1.500 ns, and release 1.2
+1.663 ns by the same measure (1.584 ns with the flow's former via
+resistance).
 
 Routing gave the figures below.
 
 ======================================  =====================================
 Figure                                  Value
 ======================================  =====================================
-global route, tracks over the           940 on 724 gcell edges, all with
+global route, tracks over the           2,356 on 1,352 gcell edges, all with
 adjusted capacity                       free tracks
-global route after repair               1,079 on 749 gcell edges, all with
+global route after repair               2,375 on 1,432 gcell edges, all with
                                         free tracks
-tightest global route area              100% of what detailed routing fills,
-                                        at (907.2, 806.4) um
+tightest global route area              133% of what detailed routing fills,
+                                        in the gcell at (1,267.2, 878.4) um,
+                                        with 0.1% of the die above 100%
 detailed routing violations             0 after routing and after each ECO
-antenna repair                          177 jumpers, 12 diodes
-signal and clock wire                   4.37 m, 397,479 vias
+antenna repair                          192 jumpers, 17 diodes
+signal and clock wire                   4.28 m, 381,746 vias
 ======================================  =====================================
 
 The worst slack through the stages is listed below. Hold is not repaired at
 the tree stage (section 6.11), so its hold figures are those before most
-hold buffers.
+hold buffers. Each ECO row is taken after its round.
 
 ======================  ======  =========  ========
 Stage                   Corner  Setup      Hold
 ======================  ======  =========  ========
-clock tree              slow    +0.462     -0.450
-clock tree              fast    +3.282     -0.247
-global routing          slow    +0.232     +0.041
-global routing          fast    +3.410     +0.036
-detailed routing        slow    +0.133     +0.020
-detailed routing        fast    +3.783     -0.034
-ECO, func               slow    +0.094     +0.055
-ECO, func               fast    +3.780     +0.003
-ECO, mbist              slow    +0.105     +0.055
-ECO, mbist              fast    +3.780     +0.007
-ECO, shift              slow    +0.152     +0.055
-ECO, shift              fast    +5.615     +0.007
+clock tree              slow    +0.503     -0.466
+clock tree              fast    +3.193     -0.236
+global routing          slow    +0.469     +0.048
+global routing          fast    +3.319     +0.028
+detailed routing        slow    -0.046     +0.048
+detailed routing        fast    +3.784     -0.048
+ECO, func               slow    +0.110     +0.076
+ECO, func               fast    +3.701     -0.001
+ECO, mbist              slow    +0.110     +0.076
+ECO, mbist              fast    +3.701     +0.007
+ECO, shift              slow    +0.123     +0.076
+ECO, shift              fast    +5.599     +0.010
 ======================  ======  =========  ========
 
-Setup slack falls by 0.23 ns from the tree to global routing and by 0.10 ns
-more with extracted wires. The ECO repairs setup to a margin of 0.1 ns at
-the flow's RC, which the functional round missed by 6 ps, and hold to the
-margin of section 6.11. Before its shift round the shift mode read -0.093 ns
-of setup at the slow corner, which the round repaired.
+Setup slack falls by 0.03 ns from the tree to global routing and by 0.52 ns
+more with extracted wires, to -0.046 ns at the slow corner. The ECO repairs
+setup to a margin of 0.1 ns at the flow's RC, which every round meets, and
+hold to the margin of section 6.11, which the functional round missed by
+1 ps at the fast corner. Before their rounds the mbist mode read -0.027 ns
+of hold at the fast corner, and the shift mode -0.107 ns of setup at the
+slow corner and -0.086 ns of hold at the fast corner, which the rounds
+repaired.
 
 8.1 Sign-off
 ------------
 
-The layout of commit 0c33640 was built from a clean checkout and judged by
-a whole sign-off run, signoff-8, in the modes func, mbist and shift and at
-the three corners, with the static drop at the fast corner. It ended SIGNOFF
-PASS. The results of the layout checks are listed below. The release record
-"Release 1.3 run" gives the rest.
+The layout of commit f977427 was built from a clean checkout and judged by
+a whole sign-off run, signoff-11, in the modes func, mbist and shift and at
+the three corners, with the static drop at the fast corner. The first run
+was stopped for lack of memory and was repeated in the same clone on the
+same layout. It ended SIGNOFF PASS. The results of the layout checks are
+listed below.
 
 ============  ==========  ====================================================
 Check         Items       Result
 ============  ==========  ====================================================
-slack         60 of 60    setup +0.161 ns (func and mbist, slow), hold
-                          +0.054 ns (mbist and shift, fast)
-clocks        18 of 18    clock-pin slew 108.8 ps at typical
+slack         60 of 60    setup +0.211 ns (func and mbist, slow), hold
+                          +0.057 ns (func, mbist and shift, fast)
+clocks        18 of 18    clock-pin slew 127.6 ps at typical
 electrical    28 of 28    the 13 board-facing outputs within their tables
-placement     3 of 3      cell area 841,789 um2
+placement     3 of 3      cell area 835,319 um2
 macros        15 of 15
 grid          11 of 11
-ir            2 of 2      static drop VDD 1.61%, VSS 1.07% at 111.07 mW
+ir            2 of 2      static drop VDD 1.38%, VSS 1.05% at 111.17 mW
 routing       6 of 6      no router marker
 antenna       1 of 1      the pad and bond pad inputs have no antenna values
                           in their LEF and are not checked
 drc           3 of 3      no marker of the main rules and density
 lvs           25 of 25    memories and pad cells as black boxes
-goals         9 of 9      power 111.07 mW, clock network 16.68 mW, cell area
-                          841,789 um2, hold +0.054 ns
+goals         9 of 9      power 111.17 mW, clock network 16.87 mW, cell area
+                          835,319 um2, hold +0.057 ns
 ============  ==========  ====================================================
 
-The static drop on VDD rose from 1.22% in release 1.2 to 1.61%. Its worst
-point lies under the cluster of buffers of 16 at the core edge below the
-core_clk pad (the pad buffer, the roots and the first buffers of the SRAM
-branches), which switch every cycle. The grid's current density, from the
-run's own IR currents at the fast corner and the DC limits of the
-technology LEF, peaks at 0.526 of the limit on a VDD Metal1 rail at
-(1,345.5, 1,961.8) um in the same place (release 1.2: 0.259 on a TopVia2
-array).
+The static drop on VDD is 1.38%, against 1.61% in signoff-8 and 1.22% in
+release 1.2. Its worst point lies at the pad buffer below the core_clk pad,
+in the cluster of clock buffers at the core edge there (the pad buffer, the
+roots and the first buffers of the SRAM branches), which switch every cycle.
+The worst point on VSS lies at a root in the same cluster. The grid's
+current density, from the run's own IR currents at the fast corner and the
+DC limits of the technology LEF, peaks at 0.527 of the limit on a VDD Metal1
+rail at (1,345.1, 1,969.4) um in the same place, against 0.526 in signoff-8
+and 0.259 on a TopVia2 array in release 1.2.
 
 8.2 Open items
 --------------
 
-The core_clk insertion delay (1.500 ns against 1.45 ns) and the SRAM lead
-of the lane 1 bank (0.359 ns against 0.5 ns) miss the targets of this
-release and stand in ``signoff/pending`` under the clock target check
-(section 6.12). The tree did not reproduce within 0.05 ns of skew on the
-placement of release 1.0 (run record "Clock tree of release 1.3", section
-5). The kit's extra rule decks are left out of the sign-off configuration,
-because the deck of the n-well rules takes two to four hours on one
-thread. In a run of their own on a rebuild of this layout, all six ended
-with no marker, as did all six on the layout of metal revision 1 (release
-record "Release 1.4 run", section 5). The fill is not read back into timing. The
-current density is static, from the mean power of the bench's workload run.
+The core_clk insertion delay (1.491 ns against 1.45 ns) misses the target
+of this release and stands in ``signoff/pending`` under the clock target
+check (section 6.12). The tree did not reproduce within 0.05 ns of skew on
+the placement of release 1.0 (run record "Clock tree of release 1.3",
+section 5). The kit's extra rule decks are left out of the sign-off
+configuration, because the deck of the n-well rules takes two to four hours
+on one thread. In a run of their own on a rebuild of the signoff-8 layout,
+all six ended with no marker, as did all six on the layout of metal revision
+1 of that base (release record "Release 1.4 run", section 5). They have not
+been run to the end on the layouts of signoff-11. The fill is not read back
+into timing. The current density is static, from the mean power of the
+bench's workload run.
 
 9. Metal-only fixes
 ===================
@@ -1261,54 +1275,60 @@ to Metal5 and Via1 to Via4, which must be empty.
 --------------------
 
 Metal revision 1 adds the malformed-command flag (``STATUS`` bit 5) and the
-``REVISION`` register to release 1.3, as the interface specification,
-section 9.3, gives them. The RTL change is a patch of the register file, the
-sequencer and the hierarchy between them, applied to a copy of the frozen
-RTL. The flag sets while an error record waits in the sequencer
-(``kind_error_q`` and ``final_pending_q``), which is the only state in which
-both are 1.
+``REVISION`` register to the chip, as the interface specification, section
+9.3, gives them. The RTL change is a patch of the register file, the sequencer
+and the hierarchy between them, applied to a copy of the frozen RTL. The flag
+sets while an error record waits in the sequencer (``kind_error_q`` and
+``final_pending_q``), which is the only state in which both are 1. The figures
+of this section are those of the fix on the final database of signoff-11.
 
 The fix is the 19 gates below. The register file's read data register
 (``rdata_q``) loads the read value while a read request is pending, and the
 read value of the base revision is 0 in bit 5 at ``STATUS`` and 0 in every bit
 at 0x07, so the fix ORs its terms into the D inputs of ``rdata_q[5]`` and
-``rdata_q[0]``. Bits 3 and 4 of the address are taken from the inverters that
-already stand on them, because ``addr_q[3]`` drives the limit of 8 loads.
+``rdata_q[0]``. Both are taken from the data nets of the two bits, which the
+base drives from logic gates. Bits 3 and 4 of the address are taken from the
+inverters that already stand on them, because ``addr_q[3]`` drives the limit
+of 8 loads.
 
 ======================  ==========  =============  =========================================
 Gate                    Cell        Spare          Function
 ======================  ==========  =============  =========================================
-``addr_high_a``         or2_1       35_06          address bit 6 or 5
-``addr_high_b``         nand2_1     35_02          address bit 4 or 3, from their inverters
-``addr_high_zero``      nor2_1      35_04          address bits 6 to 3 all 0
-``addr_mid_differ``     xor2_1      35_07          address bits 2 and 1 differ
-``addr_low_n``          nand2_1     35_03          not (bits 6 to 3 zero and bit 0 set)
-``addr_pattern``        nor2_1      34_04          address 0x01 or 0x07
-``status_select``       mux2_1      34_08          address 0x01 (bit 2 low)
-``revision_select``     mux2_1      29_08          address 0x07 (bit 1 high)
-``write_now``           nor2_1      29_04          write request pending
-``status_clear_n``      nand2_1     34_03          not (write to ``STATUS``)
-``error_set_n``         nand2_1     25_02          not (error record waiting)
-``flag_hold_n``         nand2_1     34_02          not (flag and no clear)
-``flag_next``           nand2_1     29_03          next state of the flag
-flag register           sdfrbpq_1   29_11          ``u_core.u_regs.malformed_q``
-``flag_read``           and2_1      34_05          flag at ``STATUS``
-``read_bit_5_new_n``    nand2_1     29_02          not (read of ``STATUS`` with the flag)
-``read_bit_5_new``      nand2_1     30_02          new D of ``rdata_q[5]``
-``revision_read``       and2_1      29_05          read of ``REVISION``
-``read_bit_0_new``      or2_1       29_06          new D of ``rdata_q[0]``
+``addr_high_a``         or2_1       19_06          address bit 6 or 5
+``addr_high_b``         nand2_1     19_03          address bit 4 or 3, from their inverters
+``addr_high_zero``      nor2_1      19_04          address bits 6 to 3 all 0
+``addr_mid_differ``     xor2_1      19_07          address bits 2 and 1 differ
+``addr_low_n``          nand2_1     19_02          not (bits 6 to 3 zero and bit 0 set)
+``addr_pattern``        nor2_1      20_04          address 0x01 or 0x07
+``status_select``       mux2_1      19_08          address 0x01 (bit 2 low)
+``revision_select``     mux2_1      20_08          address 0x07 (bit 1 high)
+``write_now``           nor2_1      14_04          write request pending
+``status_clear_n``      nand2_1     14_02          not (write to ``STATUS``)
+``error_set_n``         nand2_1     15_02          not (error record waiting)
+``flag_hold_n``         nand2_1     14_03          not (flag and no clear)
+``flag_next``           nand2_1     15_03          next state of the flag
+flag register           sdfrbpq_1   15_10          ``u_core.u_regs.malformed_q``
+``flag_read``           and2_1      14_05          flag at ``STATUS``
+``flag_read_now``       and2_1      19_05          read of ``STATUS`` with the flag
+``read_bit_5_new``      or2_1       14_06          new D of ``rdata_q[5]``
+``revision_read``       and2_1      20_05          read of ``REVISION``
+``read_bit_0_new``      or2_1       20_06          new D of ``rdata_q[0]``
 ======================  ==========  =============  =========================================
 
-The spares come from groups 29, 30, 34 and 35, which stand around the
-register file in the north of the logic region, and from group 25 beside
-the sequencer's error registers. The flag
-register is clocked from ``clock_tap_45_leaf_0``, which drove 7 register
-file and engine registers, and reset by the register file's reset net. It
-stays off the scan chains with its scan inputs tied low, because joining a
-chain would change the chain order, the scan shift simulation and the
-tester notes for one register. The flag and its 18 gates are therefore not
-reached by scan. The inverter that drove ``rdata_q[5]`` stays in place with
-no load, since a metal-only fix cannot remove it.
+The spares come from groups 14, 15, 19 and 20, which stand around the register
+file and the sequencer's error registers in the west of the logic region. The
+flag register is clocked from ``clock_tap_39_leaf_0``, which drove 7 register
+file registers. Its reset is taken from the buffer stage of the reset net of
+``rdata_q[5]``, which holds that net, the net that feeds its buffer and every
+other net that a buffer on the feeding net drives. The nearest of these with
+fewer than 8 loads is taken, so that the kit's fanout limit holds. The reset
+net of ``rdata_q[5]`` drives 8 loads in this base, and the flag register's
+reset is on the feeding net (``net12771``), which drives 7 loads with it. The
+flag register stays off the scan chains with its scan inputs tied low, because
+joining a chain would change the chain order, the scan shift simulation and
+the tester notes for one register. The flag and its 18 gates are therefore not
+reached by scan. The AND-OR gate (``sg13g2_a21o_1``) that drove the D input of
+``rdata_q[5]`` keeps its place and now drives the OR spare.
 
 The addresses and the write bit come from the SPI domain and reach the core
 unsynchronized, as for every register. They are loaded on the same
@@ -1317,22 +1337,33 @@ from ``spi_sck`` to ``core_clk`` to 7.5 ns, so they settle before the
 toggle's synchronizer gives its second edge. Both the clear and the read
 terms are gated by the pending request.
 
-The router laid 54 nets again with no violation: the 19 new nets, the 19
-tie nets of the used spares and 16 existing nets that gained or lost a pin. The
-longest new net is 388 um (``error_set_n``, from the sequencer to group 29),
-and the longest existing net that gained a pin is ``addr_q[1]`` at 428 um.
-The flow's timing of the whole chip is unchanged in every mode at both
-corners. The registers that the fix feeds keep the setup and hold slack
-below, in ns, in the functional mode with the flow's hold margin included.
+The router laid 53 nets again with no violation. They are the 19 new nets, the
+19 tie nets of the used spares and 15 existing nets that gained or lost a pin.
+The longest new net is 247 um (``read_bit_0_new``, from group 20 to
+``rdata_q[0]``), and the longest existing net that gained a pin is
+``addr_q[1]`` at 544 um. In the functional mode the flow's timing of the whole
+chip moved from +0.110 to +0.108 ns of setup at the slow corner, and its hold
+stayed at +0.076 ns at the slow corner and +0.010 ns at the fast corner. The
+stage reports the paths through the flag and into the flag register after the
+fix, with the slack below, in ns, in the functional mode with the flow's hold
+margin included.
 
-====================  ============  ============  ============  ============
-Endpoint              Setup slow    Setup slow    Hold fast     Hold fast
-                      before        after         before        after
-====================  ============  ============  ============  ============
-``rdata_q[0]``        3.334         2.439         0.250         0.438
-``rdata_q[5]``        3.216         2.393         0.265         0.445
-flag register         --            4.515         --            0.295
-====================  ============  ============  ============  ============
+==========================================  ============  ============
+Endpoint                                    Setup slow    Hold fast
+==========================================  ============  ============
+``rdata_q[5]``, paths through the flag      5.47          0.44
+flag register, D                            4.11          0.22
+flag register, RESET_B                      4.44          0.75
+==========================================  ============  ============
+
+Metal revision 1 on this base was made again and judged by the sign-off run of
+signoff-11 with ``signoff/kilsyth_eco1.toml``, after commits 9855267 and
+8b989e9 had been pulled into the same clone. It ended SIGNOFF PASS with 29
+checks passed, setup +0.211 ns, hold +0.057 ns, 110.85 mW and a clock network
+of 16.86 mW. The ``[frozen]`` table found no change in the base layers, pins
+and outline or in TopVia1 to TopMetal2, the goals found no cell added,
+removed, moved or resized, and the XOR of the base layers against the chip's
+GDS found all 29 compared layers equal.
 
 The spares left for later fixes are listed below by cell.
 
@@ -1340,10 +1371,10 @@ The spares left for later fixes are listed below by cell.
 Cell                          Stock  Used  Left
 ============================  =====  ====  ====
 ``sg13g2_inv_1``              120    0     120
-``sg13g2_nand2_1``            120    8     112
+``sg13g2_nand2_1``            120    6     114
 ``sg13g2_nor2_1``             60     3     57
-``sg13g2_and2_1``             60     2     58
-``sg13g2_or2_1``              60     2     58
+``sg13g2_and2_1``             60     3     57
+``sg13g2_or2_1``              60     3     57
 ``sg13g2_xor2_1``             60     1     59
 ``sg13g2_mux2_1``             60     2     58
 ``sg13g2_buf_4``              60     0     60
@@ -1386,8 +1417,7 @@ the macro placement script and so the macro positions, the keep-out, the
 grid, the spare cells, scan, placement density, routing layers and
 adjustments, and the ECO's margins. The scripts of the chip serve both,
 and each setting that the grade adds has the chip's behaviour as its
-default, so a rebuild of release 1.3 still gives its final DEF byte for
-byte.
+default, so the grade's settings change nothing in the chip's layout.
 
 10.2 Floorplan
 --------------
@@ -1399,9 +1429,10 @@ and the sequencer) and the sequencer's broadcast to the write-back
 registers of all lanes. That broadcast spans the bank column, which no
 move of the macros or channels inside the core shortens, so the floorplan
 is the chip's. Synthesis at 6.667 ns took the logic depth out, and
-placement and repair buffered the broadcast. At placement the grade read
--0.014 ns of setup with ideal clocks, 53.5% utilization and 45,256 placed
-cells.
+placement and repair buffered the broadcast. In signoff-11 the grade's
+placement has 45,099 cells at 53.4% utilization, as its floorplan report
+gives them. In signoff-10 the grade read -0.014 ns of setup at placement
+with ideal clocks.
 
 10.3 Clock tree top
 -------------------
@@ -1424,12 +1455,12 @@ The levels from the pad to a register are listed below.
 Level              Cell                          Stands
 =================  ============================  =====================================
 pad buffer         ``sg13g2_buf_16``             beside the core_clk pad
-centre buffer      ``sg13g2_buf_16``             at (1,014, 1,170) um
+centre buffer      ``sg13g2_buf_16``             at (961, 1,197) um
 arm buffer         ``sg13g2_buf_16``, 4          at the mean of its quarter
 root               ``sg13g2_buf_16``, sized      beside its arm, or at its channel's
                    down by the balance, 11       mouth
 region buffer      ``sg13g2_buf_16``, 11         at its taps' centroid
-tap                ``sg13g2_buf_8``, 136         as in section 6.5
+tap                ``sg13g2_buf_8``, 132         as in section 6.5
 leaf               ``sg13g2_buf_2`` or ``_4``    as in section 6.5
 =================  ============================  =====================================
 
@@ -1445,7 +1476,8 @@ what the tree costs a register path is the 5% derate on the clock below
 the common point of its two registers. Registers in different regions share
 about 0.3 ns of the chip's tree and about 0.6 ns of the H, so an insertion
 delay of 1.80 ns under the H leaves them no more derated clock (about
-1.2 ns on each side) than the chip's measured 1.500 ns did. The skew target of 0.31 ns is the skew that the
+1.2 ns on each side) than the 1.500 ns that the chip measured in release 1.3
+did. The skew target of 0.31 ns is the skew that the
 register budget of the specification, section 10.2, allows for, which is
 the chip's 0.35 ns scaled with the period. The SRAM lead window of 0.6 to
 1.1 ns is that of the specification, section 10.3: its lower end is the
@@ -1453,19 +1485,19 @@ lead at which no SRAM address pin needs a hold buffer at the slow corner,
 and its upper end keeps 0.55 ns from the read data hold at the fast corner.
 The level counts are the H's seven and the chip's four and five below the
 test multiplexers, and the buffer counts are the chip's. The routed
-figures at the slow corner with extracted wires are listed below, against
-the chip's release 1.3.
+figures of signoff-11 at the slow corner with extracted wires are listed
+below for the chip and the grade.
 
 =======================  ==============  ==============  ================
 Figure                   Chip            Grade           Grade's target
 =======================  ==============  ==============  ================
-insertion delay          1.500 ns        1.722 ns        at most 1.80 ns
-skew                     0.323 ns        0.281 ns        at most 0.31 ns
+insertion delay          1.491 ns        1.711 ns        at most 1.80 ns
+skew                     0.321 ns        0.317 ns        at most 0.31 ns
 core_clk levels          6               7               at most 7
-SRAM lead                0.359 to        0.684 to        0.6 to 1.1 ns
-                         0.902 ns        1.053 ns
-clock buffers            1,075           1,103           at most 1,300
-hold buffers             1,286           783             at most 1,800
+SRAM lead                0.583 to        0.722 to        0.6 to 1.1 ns
+                         0.871 ns        1.055 ns
+clock buffers            1,080           1,082           at most 1,300
+hold buffers             1,134           663             at most 1,800
 =======================  ==============  ==============  ================
 
 The H's insertion delay is 0.22 ns longer than the star's, because the
@@ -1473,41 +1505,48 @@ centre and arm levels replace one root buffer level. Registers in
 different regions share the tree down to the centre buffer, about 0.6 ns
 below the pad, instead of about 0.3 ns, so the part of their clock paths
 that the derate sets against each other is no longer than on the chip's
-tree. The SRAM leads sit inside the grade's window, and the hold buffers
-fell by 39%.
+tree. The SRAM leads sit inside the grade's window, and the grade has 42%
+fewer hold buffers than the chip. The skew misses its target by 0.007 ns,
+so the clock target check meets 7 of its 8 targets on the grade. In
+signoff-10 the grade's skew was 0.281 ns.
 
 10.4 Sign-off
 -------------
 
-The grade's layout was built from a clean checkout and judged by the
-sign-off command with ``signoff/kilsyth_150.toml`` in signoff-10, in the
-modes func, mbist and shift at the three corners. The results of its
-layout checks are listed below, and the release record "Release 1.5 run"
-gives the rest.
+The grade's layout was built from a clean checkout of commit f977427 in
+signoff-11. After commits 9855267 and 8b989e9 had been pulled into the same
+clone, its ECO and the stages after it were run again, and it was judged by
+the sign-off command with ``signoff/kilsyth_150.toml`` in the modes func,
+mbist and shift at the three corners. The run ended SIGNOFF OPEN with 24
+checks passed. The bench, coverage, mutant and gate-level checks stay open on
+the watchdog of the bench's ``flag_meet`` test at 6.667 ns, as
+``signoff/pending`` lists them. The results of its layout checks are listed
+below.
 
 ============  ==========  ====================================================
 Check         Items       Result
 ============  ==========  ====================================================
-slack         60 of 60    setup +0.145 ns (func and mbist, slow), hold
-                          +0.055 ns (mbist and shift, fast)
-clocks        18 of 18    clock-pin slew 115.0 ps at typical
+slack         60 of 60    setup +0.144 ns (func and mbist, slow), hold
+                          +0.054 ns (mbist and shift, fast)
+clocks        18 of 18    clock-pin slew 137.7 ps at typical
 electrical    28 of 28    the 13 board-facing outputs within their tables
-placement     3 of 3      cell area 839,456 um2
+placement     3 of 3      cell area 835,333 um2
 macros        15 of 15
 grid          11 of 11
-ir            2 of 2      static drop VDD 1.43%, VSS 1.13% at 123.63 mW
+ir            2 of 2      static drop VDD 1.41%, VSS 1.15% at 123.25 mW
 routing       6 of 6      no router marker
 antenna       1 of 1      the pad and bond pad inputs have no antenna values
                           in their LEF and are not checked
 drc           3 of 3      no marker of the main rules and density
 lvs           25 of 25    memories and pad cells as black boxes
-goals         9 of 9      power 123.63 mW, clock network 19.56 mW, setup
+goals         9 of 9      power 123.25 mW, clock network 19.31 mW, setup
                           and hold slack at least 0
 ============  ==========  ====================================================
 
 The static drop's worst point on VDD lies at the pad buffer below the
-core_clk pad, as on the chip, but it fell from 1.61% to 1.43%, because the
-roots and the first SRAM branch buffers no longer stand beside the pad.
-The grid's current density peaks at 0.348 of the DC limit on a VDD Metal1
-rail, against 0.526 on release 1.3 (``make g150-do-check-current``). The
-clock network takes 19.56 mW of the 19.7 mW goal, which leaves 0.7%.
+core_clk pad, as on the chip, and its worst point on VSS at the first
+buffer of an SRAM branch beside it. The drop on VDD is 1.41%, against
+1.38% on the chip and 1.43% in signoff-10. The grid's current density peaks
+at 0.523 of the DC limit on a VDD Metal1 rail at the same place, against
+0.527 on the chip (``make g150-do-check-current``). The clock network takes
+19.31 mW of the 19.7 mW goal, which leaves 2.0%.
