@@ -152,7 +152,11 @@ export MAX_ROUTING_LAYER             = Metal5
 # ------------------------------------------------------------------------------
 # Global routing
 # ------------------------------------------------------------------------------
+# The clock tree nets are routed first in the hook, with the other nets held
+# back, and the flow's global routing command routes those in the
+# incremental session that the hook leaves open (layout notes, section 7.1).
 export PRE_GLOBAL_ROUTE_TCL          = $(FLOW_DIR)/global_route.tcl
+export GLOBAL_ROUTE_ARGS             = -end_incremental -verbose
 export POST_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/global_route_timing.tcl
 export METAL2_ADJUSTMENT             = 0.65
 export METAL3_ADJUSTMENT             = 0.5

@@ -170,23 +170,27 @@ def stage_timing(figures, corners):
 
 def global_route_overflow(figures):
     # Each figure belongs to the command above it in the log. The first route
-    # is the plain global_route, the figure after repair that of the last
-    # incremental route.
+    # is that of the first global_route command in the log, which routes every
+    # net, and the figure after repair that of the last incremental route
+    # after it. Routing inside the hook before that command does not count.
     log = "5_1_grt.log"
     command = ""
+    commands = 0
     first = None
     last_incremental = None
     for line in figures.lines(log):
         if line.startswith("global_route"):
             command = line
-            if "-end_incremental" in command:
+            commands += 1
+            if commands > 1 and "-end_incremental" in command:
                 last_incremental = None
             continue
         found = figures.messages["overflow"].search(line)
-        if not found:
+        if not found or commands == 0:
             continue
-        if "_incremental" not in command and first is None:
-            first = found
+        if commands == 1:
+            if first is None:
+                first = found
         elif "-end_incremental" in command:
             last_incremental = found
 
