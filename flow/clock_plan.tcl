@@ -216,8 +216,11 @@ foreach gate [$block getInsts] {
     # The test enable comes from the held scan_en tree, whose nets are
     # dont_touch and mostly full at the fanout limit. The copy takes the
     # nearest net of that tree with room for one more load, which carries the
-    # same signal. Once every net is full, the nearest net gets a buffer that
-    # takes over two of its loads and also drives the copy.
+    # same signal, if its driver stands within CLOCK_GATE_ENABLE_REACH.
+    # Otherwise the nearest net gets a buffer that takes over two of its
+    # loads and also drives the copy. Repair cannot mend a held net, and one
+    # that reached five copies across the core broke the slew limit of their
+    # test enable pins.
     set enable [[$gate findITerm SCE] getNet]
     if {[$enable isDoNotTouch]} {
       set prefix [regsub {_[0-9_]+$} [$enable getName] {}]
@@ -244,7 +247,7 @@ foreach gate [$block getInsts] {
           set best_distance $distance
         }
       }
-      if {$best ne ""} {
+      if {$best ne "" && $best_distance <= $::env(CLOCK_GATE_ENABLE_REACH) * $dbu} {
         set enable $best
         $enable setDoNotTouch 0
         [$copy findITerm SCE] connect $enable
@@ -330,13 +333,14 @@ foreach iterm [$pad_net getITerms] {
 }
 
 # The pad cell's output is weak: with six buffers of 16 on its net its slew
-# was 0.49 ns and the net took 0.24 ns. It therefore drives only the pad
-# buffer beside it, which drives the root buffers, the SRAM root and the
+# was 0.49 ns and the net took 0.24 ns. It therefore drives only the root
+# buffers and the pad buffer beside it, which drives the SRAM root and the
 # first buffers of the SRAM branches of the farthest banks. All stand at the
 # core edge below the pad.
 lassign [$pad_pin getAvgXY] found pad_x pad_y
 set core [$block getCoreArea]
 set root_y [expr {min($pad_y, [$core yMax] - 10 * $dbu)}]
+set pad_cell_net $pad_net
 set pad_net [place_buffer $block $::env(CLOCK_ROOT_BUFFER) clock_pad $pad_x $root_y $pad_net]
 set sram_root [place_buffer $block $::env(CLOCK_ROOT_BUFFER) clock_sram_root $pad_x $root_y $pad_net]
 foreach iterm $sram_pins {
@@ -436,8 +440,9 @@ if {[info exists ::env(CLOCK_TOP)] && $::env(CLOCK_TOP) eq "h"} {
 
   # Trunk and H
   # Each region group is entered at its region buffer, or for a lane channel
-  # at the channel's mouth in the corridor. The pad buffer drives a trunk to
-  # a centre buffer at the middle of the entries, which drives an arm buffer
+  # at the channel's mouth in the corridor. A root buffer beside the pad,
+  # fed by the pad cell, drives a trunk to a centre buffer at the middle of
+  # the entries, which drives an arm buffer
   # at the middle of each quarter of them. A root stands beside its arm, or
   # at the mouth of its channel, so that no trunk has to find its own way
   # round the free map into a channel.
@@ -451,7 +456,8 @@ if {[info exists ::env(CLOCK_TOP)] && $::env(CLOCK_TOP) eq "h"} {
     lappend entries [list $entry_x $region_y $region_group]
   }
   lassign [centroid $entries] centre_x centre_y
-  set input [place_trunk $block clock_centre $pad_x $root_y [list [list $centre_x $centre_y]] $pad_net]
+  set spine [place_buffer $block $::env(CLOCK_ROOT_BUFFER) clock_centre_root $pad_x $root_y $pad_cell_net]
+  set input [place_trunk $block clock_centre $pad_x $root_y [list [list $centre_x $centre_y]] $spine]
   set centre_net [place_buffer $block $::env(CLOCK_ROOT_BUFFER) clock_centre $centre_x $centre_y $input]
   incr pad_buffers
   set arms 0
@@ -478,7 +484,8 @@ if {[info exists ::env(CLOCK_TOP)] && $::env(CLOCK_TOP) eq "h"} {
         [list [list $region_x $region_y]] $input]
       set region_net [place_buffer $block $::env(CLOCK_TRUNK_BUFFER) \
         clock_region_$region_buffers $region_x $region_y $input]
-      lappend feeds [list $region_x $region_y $region $input $region_net]
+      lappend feeds [list $region_x $region_y $region $input $region_net \
+        [$block findInst clock_root_$region_buffers]]
       incr region_buffers
       foreach item $group {
         build_tap $block $region_net [lindex $item 2]
@@ -488,7 +495,7 @@ if {[info exists ::env(CLOCK_TOP)] && $::env(CLOCK_TOP) eq "h"} {
   puts "core_clk H: centre at ([expr {$centre_x / $dbu}], [expr {$centre_y / $dbu}]) um, $arms arms"
 } else {
   foreach pad_group [split_group $region_groups 8] {
-    set pad_buffer_net [place_buffer $block $::env(CLOCK_ROOT_BUFFER) clock_root_buffer_$pad_buffers $pad_x $root_y $pad_net]
+    set pad_buffer_net [place_buffer $block $::env(CLOCK_ROOT_BUFFER) clock_root_buffer_$pad_buffers $pad_x $root_y $pad_cell_net]
     incr pad_buffers
     foreach region_group $pad_group {
       lassign $region_group region_x region_y region group
@@ -502,7 +509,8 @@ if {[info exists ::env(CLOCK_TOP)] && $::env(CLOCK_TOP) eq "h"} {
         [list [list $region_x $region_y]] $input]
       set region_net [place_buffer $block $::env(CLOCK_TRUNK_BUFFER) \
         clock_region_$region_buffers $region_x $region_y $input]
-      lappend feeds [list $region_x $region_y $region $input $region_net]
+      lappend feeds [list $region_x $region_y $region $input $region_net \
+        [$block findInst clock_root_$region_buffers]]
       incr region_buffers
       foreach item $group {
         build_tap $block $region_net [lindex $item 2]
@@ -517,24 +525,47 @@ if {[info exists ::env(CLOCK_TOP)] && $::env(CLOCK_TOP) eq "h"} {
 # drives one buffer beside it. Its registers are cut into taps in the same
 # way, and its taps into pairs, each with a region buffer fed from that
 # buffer, which keeps the bus registers of the west and north ports apart.
+# Once every trunk of a region is full, the region gets one more root beside
+# its first root, whose trunk runs to the gates that are left, because a
+# trunk of another region could lead the gate's wire across the bank column.
 set gates 0
 set test_buffers 0
+set extra_roots 0
 foreach region [dict keys $branches] {
   foreach branch [dict get $branches $region] {
     lassign $branch x y iterm
     set inst [$iterm getInst]
     set best ""
     set best_distance 1e18
+    set first_root ""
     foreach feed $feeds {
-      lassign $feed feed_x feed_y feed_region net
-      set distance [expr {abs($feed_x - $x) + abs($feed_y - $y) + ($feed_region eq $region ? 0 : 1e9)}]
+      lassign $feed feed_x feed_y feed_region net region_net root
+      if {$feed_region ne $region} {
+        continue
+      }
+      if {$first_root eq ""} {
+        set first_root $root
+      }
+      set distance [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
       if {[llength [$net getITerms]] <= 8 && $distance < $best_distance} {
         set best $net
         set best_distance $distance
       }
     }
+    if {$best eq "" && $first_root ne ""} {
+      set root_input [[$first_root findITerm A] getNet]
+      if {[llength [$root_input getITerms]] > 8} {
+        utl::error FLW 717 "No room for another root of $region on [$root_input getName]"
+      }
+      lassign [$first_root getLocation] root_x root_y
+      set name clock_root_$region_buffers
+      set best [place_buffer $block $::env(CLOCK_ROOT_BUFFER) $name $root_x $root_y $root_input]
+      lappend feeds [list $x $y $region $best "" [$block findInst $name]]
+      incr region_buffers
+      incr extra_roots
+    }
     if {$best eq ""} {
-      utl::error FLW 715 "No trunk has room for [[$iterm getInst] getName]"
+      utl::error FLW 715 "No trunk of its region has room for [[$iterm getInst] getName]"
     }
     move_pin $iterm $best
     if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
@@ -565,10 +596,135 @@ foreach region [dict keys $branches] {
   }
 }
 if {$pad_buffers + 1 > 8} {
-  utl::error FLW 714 "The pad buffer drives $pad_buffers root buffers and the SRAM root, more than 8"
+  utl::error FLW 714 "The pad cell drives $pad_buffers root buffers and the pad buffer, more than 8"
 }
+
+# ------------------------------------------------------------------------------
+# Clock pins far from their leaf
+# ------------------------------------------------------------------------------
+# The cuts share out counts, not distances, so a group can take a few
+# registers of a far cluster. A clock pin more than CLOCK_LEAF_REACH from its
+# leaf moves to the nearest leaf within that reach that has room and the same
+# clock source, or else to a new leaf beside it, fed from the nearest tap of
+# that source with room. The leaves that lose or gain a pin move to the
+# centroid of their pins. A far pin would set its leaf's slew.
+proc clock_source {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match sg13g2_slgcp* $master]} {
+      return "gate [[[$inst findITerm GATE] getNet] getName]"
+    } else {
+      return [$inst getName]
+    }
+  }
+}
+
+proc output_net {inst} {
+  return [[$inst findITerm X] getNet]
+}
+
+set reach [expr {$::env(CLOCK_LEAF_REACH) * $dbu}]
+set leaves {}
+set tap_buffers {}
+set sources [dict create]
+set leaf_counts [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(clock_tap_[0-9]+)_leaf_[0-9]+$} [$inst getName]]} {
+    lappend leaves $inst
+    dict set sources $inst [clock_source [[$inst findITerm A] getNet]]
+  } elseif {[regexp {^clock_tap_[0-9]+$} [$inst getName]]} {
+    lappend tap_buffers $inst
+    dict set sources $inst [clock_source [[$inst findITerm A] getNet]]
+    dict set leaf_counts $inst [expr {[llength [[output_net $inst] getITerms]] - 1}]
+  }
+}
+
+set moved_pins 0
+set new_leaves 0
+set touched {}
+foreach leaf $leaves {
+  lassign [[$leaf findITerm X] getAvgXY] found leaf_x leaf_y
+  set source [dict get $sources $leaf]
+  foreach iterm [[output_net $leaf] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $leaf_x) + abs($y - $leaf_y) <= $reach} {
+      continue
+    }
+    set best ""
+    set best_distance $reach
+    foreach other $leaves {
+      if {$other eq $leaf || [dict get $sources $other] ne $source
+          || [llength [[output_net $other] getITerms]] > 8} {
+        continue
+      }
+      lassign [[$other findITerm X] getAvgXY] found other_x other_y
+      set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+      if {$distance <= $best_distance} {
+        set best $other
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      set tap ""
+      set tap_distance 1e18
+      foreach candidate $tap_buffers {
+        if {[dict get $sources $candidate] ne $source
+            || [llength [[output_net $candidate] getITerms]] > 8} {
+          continue
+        }
+        lassign [[$candidate findITerm X] getAvgXY] found tap_x tap_y
+        set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+        if {$distance < $tap_distance} {
+          set tap $candidate
+          set tap_distance $distance
+        }
+      }
+      if {$tap eq ""} {
+        utl::warn FLW 718 "No leaf or tap has room for [[$iterm getInst] getName], [expr {round((abs($x - $leaf_x) + abs($y - $leaf_y)) / $dbu)}] um from its leaf"
+        continue
+      }
+      set name "[$tap getName]_leaf_[dict get $leaf_counts $tap]"
+      dict incr leaf_counts $tap
+      place_buffer $block [lindex $::env(CLOCK_LEAF_BUFFER) 0] $name $x $y [output_net $tap]
+      set best [$block findInst $name]
+      lappend leaves $best
+      dict set sources $best $source
+      incr new_leaves
+    }
+    move_pin $iterm [output_net $best]
+    lappend touched $leaf $best
+    incr moved_pins
+  }
+}
+foreach leaf [lsort -unique $touched] {
+  set pins {}
+  foreach iterm [[output_net $leaf] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend pins [list $x $y]
+    }
+  }
+  if {[llength $pins] == 0} {
+    set net [output_net $leaf]
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $net
+  } else {
+    $leaf setLocation {*}[centroid $pins]
+  }
+}
+puts "clock leaves: $moved_pins pins further than $::env(CLOCK_LEAF_REACH) um from their leaf moved, $new_leaves new leaves"
 detailed_placement
-puts "core_clk top: $pad_buffers root buffers, $region_buffers roots and region buffers, $::taps taps, $gates gates, $test_buffers region buffers below the test multiplexers"
+puts "core_clk top: $pad_buffers root buffers, $region_buffers roots, $extra_roots of them for clock gates alone, $::taps taps, $gates gates, $test_buffers region buffers below the test multiplexers"
 
 # ------------------------------------------------------------------------------
 # Clock layers and the tree builder

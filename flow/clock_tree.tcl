@@ -276,9 +276,12 @@ foreach inst [lmap entry [lsort -integer -decreasing -index 0 $order] {lindex $e
   lassign [core_clock_sinks $root_net] register_pins sram_pins tree_buffers
   set register_mean [mean_arrival $register_pins]
   set ranked {}
+  # The centre and arm nets of an H carry every register below them, so a
+  # branch there would delay them all, and is not taken.
   foreach buffer_inst $tree_buffers {
     if {![regexp {^sg13g2_(buf|clkbuf)} [[$buffer_inst getMaster] getName]]
-        || [string match sram_clock_* [$buffer_inst getName]]} {
+        || [string match sram_clock_* [$buffer_inst getName]]
+        || [regexp {^clock_(centre|arm_[0-9]+)$} [$buffer_inst getName]]} {
       continue
     }
     set output [$buffer_inst findITerm X]

@@ -95,12 +95,15 @@ export SCAN_ENABLE_TOP_CELL          = sg13g2_buf_16
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-# The tree is placed from the plan in the layout notes, section 6: pad
-# buffers and roots of 16 beside the pad, one trunk to each region buffer of
-# 16, taps of 8 for up to 64 registers, and leaves of 2 (of 4 where their
-# pins span more than 120 um) for up to 8 clock pins, the kit's fanout
-# limit. Lane clock gates are copied for every group of up to 64 of their
-# registers. Clock nets are routed on Metal4 and Metal5 at double spacing.
+# The tree is placed from the plan in the layout notes, section 6: root
+# buffers of 16 on the pad cell, roots of 16 beside the pad, one trunk to
+# each region buffer of 16, taps of 8 for up to 64 registers, and leaves of 2
+# (of 4 where their pins span more than 120 um) for up to 8 clock pins, the
+# kit's fanout limit. A clock pin further than CLOCK_LEAF_REACH (um) from its
+# leaf moves to a nearer one. Lane clock gates are copied for every group of
+# up to 64 of their registers, and a copy takes its test enable from a
+# scan_en net whose driver lies within CLOCK_GATE_ENABLE_REACH (um). Clock
+# nets are routed on Metal4 and Metal5 at double spacing.
 export PRE_CTS_TCL                   = $(FLOW_DIR)/clock_plan.tcl
 export CLOCK_ROOT_BUFFER             = sg13g2_buf_16
 export CLOCK_TRUNK_BUFFER            = sg13g2_buf_16
@@ -111,7 +114,9 @@ export CLOCK_TAP_SINKS               = 64
 export CLOCK_LEAF_BUFFER             = sg13g2_buf_2 sg13g2_buf_4
 export CLOCK_LEAF_SINKS              = 8
 export CLOCK_LEAF_SPAN               = 120
+export CLOCK_LEAF_REACH              = 150
 export CLOCK_GATE_SINKS              = 64
+export CLOCK_GATE_ENABLE_REACH       = 200
 export CLOCK_NET_SPACING             = *2
 export CLOCK_MIN_LAYER               = Metal4
 export CLOCK_MAX_LAYER               = Metal5
@@ -120,9 +125,13 @@ export POST_CTS_TCL                  = $(FLOW_DIR)/clock_tree.tcl
 export CONSTRAINTS_SDC               = $(SDC_FILE)
 
 # The balance after the tree makes early region buffers and taps smaller,
-# one size at a time, within this tolerance of the latest branch (ns)
+# one size at a time, within this tolerance of the latest branch (ns). A
+# clock gate still early by more than CLOCK_BALANCE_GATE_MARGIN (ns) hangs
+# one level lower or behind a buffer of its own. The ECO sizes the taps
+# again on extracted wires.
 export CLOCK_BALANCE_CELLS           = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
 export CLOCK_BALANCE_TOLERANCE       = 0.02
+export CLOCK_BALANCE_GATE_MARGIN     = 0.08
 
 # The SRAM clock pins are moved to an early branch after the tree is built,
 # taken from a tree net within reach of the pins (um), with repeaters as on

@@ -63,6 +63,93 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Clock taps on extracted wires
+# The tree stage sizes the taps on placement estimates, which read the wires
+# of light or heavy taps differently from the extracted ones. In the
+# functional round each core_clk tap is given the size of
+# CLOCK_BALANCE_CELLS that brings the mean of its registers nearest the mean
+# of all core_clk registers, which leaves the insertion delay where it is.
+if {$mode eq "func"} {
+  proc tap_registers {net} {
+    set registers {}
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getType] eq "BLOCK"} {
+          continue
+        } elseif {[regexp {^sg13g2_(buf|slgcp)} [[$inst getMaster] getName]]} {
+          lappend pending [[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "GCLK"}]] getNet]
+        } elseif {[[$iterm getMTerm] getName] in {CLK GATE_N}} {
+          lappend registers [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+      }
+    }
+    return $registers
+  }
+  proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+  }
+
+  set core_pad_net [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]
+  set core_registers [tap_registers $core_pad_net]
+  set target [mean_arrival $core_registers]
+  set taps {}
+  set pending [list $core_pad_net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|slgcp)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {[regexp {^clock_tap_[0-9]+$} [$inst getName]]} {
+        lappend taps $inst
+      }
+      lappend pending [[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "GCLK"}]] getNet]
+    }
+  }
+  set refitted 0
+  foreach tap $taps {
+    set registers [tap_registers [[$tap findITerm X] getNet]]
+    set tap_mean [mean_arrival $registers]
+    if {abs($tap_mean - $target) <= $::env(CLOCK_BALANCE_TOLERANCE)} {
+      continue
+    }
+    set master [[$tap getMaster] getName]
+    set best $master
+    set best_error [expr {abs($tap_mean - $target)}]
+    $tap setDoNotTouch 0
+    foreach size $::env(CLOCK_BALANCE_CELLS) {
+      replace_cell [$tap getName] $size
+      set error [expr {abs([mean_arrival $registers] - $target)}]
+      if {$error < $best_error - 0.001} {
+        set best $size
+        set best_error $error
+      }
+    }
+    replace_cell [$tap getName] $best
+    $tap setDoNotTouch 1
+    if {$best ne $master} {
+      incr refitted
+      puts [format "ECO: clock tap %-14s %.3f to %.3f ns against %.3f, %s to %s" \
+        [$tap getName] $tap_mean [mean_arrival $registers] $target $master $best]
+    }
+  }
+  puts [format "ECO: %d of %d clock taps sized again against a mean of %.3f ns" \
+    $refitted [llength $taps] $target]
+}
+
 # Clock leaf sizes
 # The repairs leave clock nets alone. A leaf whose registers were spread by
 # placement after the plan can pass the clock slew limit at the typical
