@@ -197,8 +197,30 @@ if {$mode eq "func"} {
   }
 }
 
+# The scan_en tree is held from placement on, and its upper nets span the
+# die. Only the shift round times them, because scan_en is constant in the
+# other modes, and a long one took the slew at the tree's buffers past the
+# Liberty limit. The tree is therefore released for the design repair and
+# held again after it.
+set enable_held {}
+foreach inst [$block getInsts] {
+  if {[string match scan_en_buf_* [$inst getName]] && [$inst isDoNotTouch]} {
+    lappend enable_held $inst
+  }
+}
+foreach net [$block getNets] {
+  if {[string match scan_en_* [$net getName]] && [$net isDoNotTouch]} {
+    lappend enable_held $net
+  }
+}
+foreach object $enable_held {
+  $object setDoNotTouch 0
+}
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) \
   -match_cell_footprint
+foreach object $enable_held {
+  $object setDoNotTouch 1
+}
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -match_cell_footprint -verbose
 
