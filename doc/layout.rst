@@ -24,7 +24,7 @@ taken from the netlist after scan insertion and before placement repairs. The
 second is the side that the bank column needs with 150 um channels. The core
 is then rounded up to a whole number of 30.24 um steps, the least length that
 is a whole number of both 0.48 um sites and 3.78 um rows. The figures below
-are those of the netlist of signoff-12, as the floorplan report gives them.
+are those of the netlist of signoff-13, as the floorplan report gives them.
 
 =====================================  ================  =================
 Figure                                 Derivation        Value (um)
@@ -272,7 +272,8 @@ dont_touch, because the buffer removal ahead of timing-driven placement would
 otherwise take the tree and the tails out again. Before legalization,
 ``flow/scan_enable.tcl`` gives the buffers of levels 2 and 3 the
 sg13g2_buf_16, because their nets span the die and behind sg13g2_buf_4 their
-slew passed the Liberty limit of 2.51 ns at the slow corner. The
+slew passed the Liberty limit of 2.51 ns at the slow corner. The ECO
+repairs the tree's slew on extracted wires (section 7.3). The
 chain list is written to ``build/kilsyth/scan_chains.txt``, with one line for
 each chain (index, length, scan input and output pins) followed by its
 registers in shift order. A lockup latch stands on a line of its own and does
@@ -485,8 +486,10 @@ the script finds in the placed database. Every level,
 from the pad down to the leaves, is placed by the script, and the tree
 builder only keeps the trees and propagates the clocks.
 ``flow/clock_tree.tcl`` then balances the trees, adds the early SRAM
-branches and repairs setup. Section 6.12 sets the planned figures against
-the measured ones.
+branches and repairs setup. Global routing lays the nets of the trees before
+the signal nets (section 7.1), and the ECO sizes the taps again on extracted
+wires (section 7.3). Section 6.12 sets the planned figures against the
+measured ones.
 
 6.1 Sinks
 ---------
@@ -496,7 +499,7 @@ through buffers and clock gates, and crosses a test multiplexer only on the
 input that the functional mode selects. A sink in a lane channel is counted
 under its channel, which the script finds from the positions of the banks.
 The other sinks are counted by unit. The counts below are those of the
-netlist of signoff-12, as the tree stage prints them.
+netlist of signoff-13, as the tree stage prints them.
 
 =========  ==========================================  =====================
 Clock      Region                                      Sinks
@@ -515,7 +518,7 @@ bus_clk    hit-list port B clock pins                  2
 spi_sck    SPI port                                    57
 =========  ==========================================  =====================
 
-The netlist of signoff-12 has 6,948 core_clk registers, 31% of them in the
+The netlist of signoff-13 has 6,948 core_clk registers, 31% of them in the
 four lane channels. In the netlist of release 1.3, 4,801 of its 6,961
 core_clk registers hung directly on the pad net after synthesis and 2,160
 behind the eight lane clock gates, and about 61% stood in the logic region
@@ -531,26 +534,28 @@ the bank column (section 6.3).
 6.2 Structure
 -------------
 
-Every register on the pad net is reached through six levels of buffers,
+Every register on the pad net is reached through five levels of buffers,
 each with a fanout of at most 8, which is the kit's fanout limit. The levels
 are listed below from the pad down, with the cell of each and its count in
-signoff-12.
+signoff-13. The pad buffer stands beside the root buffers on the pad cell's
+net and lies on no register's path.
 
 ==============  =====================  =======  ===========================================
 Level           Cell                   Count    Drives
 ==============  =====================  =======  ===========================================
-pad buffer      ``sg13g2_buf_16``      1        the root buffers, the SRAM root and the
-                                                first buffers of the farthest SRAM
-                                                branches, beside the pad
+pad buffer      ``sg13g2_buf_16``      1        the SRAM root and the first buffers of the
+                                                farthest SRAM branches, beside the pad
 root buffer     ``sg13g2_buf_16``      2        up to 8 roots, and the core_clk inputs of
-                                                the test multiplexers
-root            ``sg13g2_buf_16``,     10       the trunk to one region buffer, from
+                                                the test multiplexers, beside the pad
+root            ``sg13g2_buf_16``,     11       the trunk to one region buffer, from
                 sized down by the               beside the pad, and the clock gates
                 balance                         of that region near the trunk
-region buffer   ``sg13g2_buf_16``      10       up to 8 taps, at their centroid
+region buffer   ``sg13g2_buf_16``      10       up to 8 taps, at their centroid, and
+                                                clock gates that the balance moves
 tap             ``sg13g2_buf_8``,      131      up to 8 leaves, at the centroid of up to
                 sized by the balance            64 registers
-leaf            ``sg13g2_buf_2``, or   956      up to 8 clock pins
+                and the ECO
+leaf            ``sg13g2_buf_2``, or   959      up to 8 clock pins
                 ``sg13g2_buf_4``
                 where its pins span
                 more than 120 um
@@ -566,10 +571,20 @@ net gave 78 taps in 10 region groups. A group of 64 registers spans about 150
 by 150 um in the logic region and 400 by 80 um in a channel, so a leaf's pins
 lie within about 40 um and a tap's leaves within about 200 um.
 
-A path from the pad to a register passes the pad buffer, a root buffer, the
-root, the region buffer, the tap and the leaf, six buffers. A path through a
-lane clock gate passes five and the gate, which takes the place of the
-region buffer. The release 1.2 tree had 9 on its longest path.
+The cuts share out counts, not distances, so a group can take a few
+registers of a far cluster, and such a pin sets its leaf's slew. A clock pin
+further than 150 um (``CLOCK_LEAF_REACH``) from its leaf moves to the
+nearest leaf of the same clock source within that distance that has room,
+or else to a new leaf beside it, fed from the nearest tap of that source
+with room. The leaves that lose or gain a pin move to the centroid of their
+pins. In signoff-13 this moved 26 clock pins of the chip and added 3
+leaves. One of the 11 roots carries clock gates alone (section 6.4).
+
+A path from the pad to a register passes a root buffer, the root, the
+region buffer, the tap and the leaf, five buffers. A path through a lane
+clock gate passes four and the gate, which takes the place of the region
+buffer, or one more where the balance hangs the gate lower (section 6.7).
+The release 1.2 tree had 9 on its longest path.
 
 The trees below the two test multiplexers are built in the same way
 (section 6.6). The tree builder is given no net to build, because every
@@ -581,7 +596,8 @@ flow's tree stage keeps the trees and propagates the clocks.
 
 The pad cell's output is weak. With six buffers of 16 on its net, its slew
 was 0.49 ns and the net took 0.24 ns to the buffers, so it drives only the
-pad buffer, which stands on the row nearest the pad.
+pad buffer and the two root buffers, which stand on the row nearest the pad.
+With these three its slew is 0.31 ns at the slow corner.
 
 Each region buffer has a root of its own, which drives the trunk wire to it.
 A trunk of Metal4 and Metal5 driven by a buffer of 16 takes
@@ -600,7 +616,8 @@ along the channel. Led from beside the pad, one such trunk went round the
 free map and came out 1,225 um longer than its estimate (trial b22 of the
 run record "Clock tree of release 1.3"), so the root of each channel stands
 20 um (``CLOCK_CORRIDOR``) west of the bank column, above the corridor. The
-other roots stand beside the pad.
+other roots stand beside the pad. Global routing lays the trunks before the
+signal nets (section 7.1), so the signals cannot fill the corridor first.
 
 Clock nets are routed on Metal4 (vertical) and Metal5 (horizontal) only, at
 double spacing (``CLOCK_NET_SPACING``, a non-default rule assigned after the
@@ -620,16 +637,22 @@ cut, inside each region, into groups of at most 64 in the same way as the
 taps. The group nearest the gate stays on it and the gate moves to the group's
 centroid, and every other group gets a copy of the gate with the same clock,
 enable and test enable inputs, placed at its centroid. The 8 gates become 48
-(40 copies in signoff-12), and none of their branches crosses a bank row. The
+(40 copies in signoff-13), and none of their branches crosses a bank row. The
 test enable of a copy comes from the nearest net of the held scan_en tree with
-room for one more load. Where every net is full, the nearest one gets a buffer
-that takes over two of its loads and also drives the copy.
+room for one more load, if that net's driver stands within 200 um
+(``CLOCK_GATE_ENABLE_REACH``). Otherwise the nearest net gets a buffer that
+takes over two of its loads and also drives the copy. Repair cannot mend a
+held net, and one that reached five copies across the core took the slew of
+their test enable pins past the Liberty limit.
 
 A gate drives one tap, which drives the leaves of its group. The gate,
 ``sg13g2_slgcp_1``, takes about 0.2 ns at the slow corner with that load,
 about as long as a region buffer with its taps, so each gate hangs on the
 trunk of the nearest region buffer of its own region, in place of a region
-buffer. A trunk carries its region buffer and up to 7 gates.
+buffer. A trunk carries its region buffer and up to 7 gates. Where every
+trunk of a region is full, the region gets one more root beside its first,
+whose trunk carries the gates that are left, because the trunk of another
+region could lead the gate's wire across the bank column.
 
 6.5 Taps and leaves
 -------------------
@@ -685,7 +708,8 @@ distance from the region buffer. ``flow/clock_balance.tcl`` balances both
 after the tree builder has run, on placement estimates at the slow corner:
 
 1. Every root is set to a buffer of 16, and the target is the latest mean
-   arrival of the registers below any root. The multiplexers are left out,
+   arrival of the registers below any root. A root that carries clock gates
+   alone counts as a region of its own. The multiplexers are left out,
    because their registers carry the other clocks in functional mode.
 2. The root of each earlier region is made smaller, one size of
    ``CLOCK_BALANCE_CELLS`` (buffers of 16, 8, 4 and 2) at a time, as long
@@ -695,12 +719,23 @@ after the tree builder has run, on placement estimates at the slow corner:
 3. Each tap below a region buffer or a gate is then given the size among
    the same cells that brings the mean of its registers nearest the target.
    A tap may end larger or smaller than the plan's buffer of 8.
+4. A gate with few registers drives a light tap and stays about 0.2 ns
+   early whatever its tap's size. A gate whose registers still arrive more
+   than 0.08 ns (``CLOCK_BALANCE_GATE_MARGIN``) before the target moves
+   onto the nearest region buffer of its own region that has room, one
+   level lower, and its taps are fitted again. The move is kept only where
+   it brings the registers nearer the target. Where no region buffer has
+   room, the gate gets a buffer of its own in front of its clock pin, of
+   the size that fits best.
 
-The balance raises the mean arrival of the registers from 1.681 to 1.832 ns
-on the placement of signoff-12, and the SRAM branches and the multiplexers,
-added after it, to 1.909 ns (placement estimates, tree stage log). Its fit
-holds on placement estimates only, so the routed skew (0.658 ns, section
-6.12) is far larger than the balance leaves.
+The balance raises the mean arrival of the registers from 1.668 to 1.836 ns
+on the placement of signoff-13, and the SRAM branches and the multiplexers,
+added after it, to 1.864 ns (placement estimates, tree stage log). It moved
+one early gate onto a region buffer and gave one a buffer of 16 of its own.
+Global routing lays the tree first (section 7.1), so the routed trunks keep
+their estimates. The taps are sized again in the ECO's functional round on
+extracted wires, each against the mean of all core_clk registers, which
+leaves the insertion delay where it is (section 7.3).
 
 6.8 Insertion delay, skew and OCV
 ---------------------------------
@@ -713,8 +748,7 @@ planned mean.
 =============================================  ==========
 Part                                           Delay (ns)
 =============================================  ==========
-pad net and pad buffer                         0.15
-root buffer with up to 8 roots                 0.15
+pad net and root buffer with up to 8 roots     0.25
 root with its trunk of 2,100 um                0.35
 region buffer with 8 taps                      0.22
 tap with 8 leaves                              0.18
@@ -722,14 +756,17 @@ leaf with its 8 clock pins                     0.22
 wire from the leaves to the pins               0.03
 =============================================  ==========
 
-The sum is 1.30 ns, against 1.45 ns as the limit of this release. The skew
-budget at the slow corner with extracted wires is 0.35 ns. The balance
-leaves the region and tap means within 0.02 ns of the latest on placement
-estimates, and a leaf's pins spread by about 0.03 ns. Routing adds the
-difference between the estimated and the routed trunk, planned at up to
-about 0.1 ns for the long trunks, and the early SRAM branches load the top
-of the tree after the balance, about 0.05 ns. About 0.2 ns of skew was
-planned. Section 6.12 gives the measured figures, which exceed both plans.
+The sum is 1.25 ns, against 1.45 ns as the target of this release. The
+pad cell drives the root buffers and the pad buffer, three inputs of 16,
+which slows its output by about 0.05 ns against a single one. The
+balance raises the mean by about 0.15 ns on top of the sum, because it
+slows every region to the latest one. The skew budget at the slow corner
+with extracted wires is 0.35 ns. The balance leaves the region and tap
+means within 0.02 ns of the latest on placement estimates, and a leaf's
+pins spread by about 0.03 ns. Routing adds the difference between the
+estimated and the routed trunk, and the tap sizing of the ECO takes out
+what extraction shows at the taps. About 0.2 ns of skew was planned.
+Section 6.12 gives the measured figures.
 
 Under 5% OCV, every nanosecond of clock path below the common point of two
 registers costs about 50 ps of their slack, on the launch and the capture
@@ -737,8 +774,8 @@ branch alike. Two registers in one region share the tree down to their
 region buffer or tap, so each branch has about 0.4 to 0.6 ns below the
 common point, and OCV costs them about 0.04 to 0.06 ns of setup and hold,
 against about 0.09 ns for the 0.9 ns branches of release 1.2. Paths between
-regions share only the pad buffer and a root buffer, and keep about the
-release 1.2 figure. Section 6.10 counts the SRAM inputs in the same way.
+regions share only a root buffer, and keep about the release 1.2 figure.
+Section 6.10 counts the SRAM inputs in the same way.
 
 6.9 Clock network power
 -----------------------
@@ -768,29 +805,30 @@ at sign-off, against 17.5 mW as the goal. The workload power is then
 expected at about 111.4 mW, release 1.2's 112.07 mW less the 0.6 mW that the
 tree saves, before any power recovery, against 112 mW as the goal.
 
-The power of each cell in the sign-off run of signoff-12, at the fast corner
+The power of each cell in the sign-off run of signoff-13, at the fast corner
 with the workload's activity, gives the measured figures below, grouped by
-the same levels. The cell counts are those of the built tree.
+the same levels. The cell counts are those of the built tree. No branch took
+the SRAM root in this build, so the flow removed it.
 
 =================================  =======  ==========
 Level                              Cells    Power (mW)
 =================================  =======  ==========
-clock pads                         3        0.02
-pad buffer, root buffers, SRAM     4        0.20
-root
-roots                              10       0.69
-region buffers                     10       0.62
-taps                               131      2.74
-leaves and their clock pins        956      10.82
-clock gates                        48       0.33
+clock pads                         3        0.03
+pad buffer and root buffers        3        0.16
+roots                              11       0.67
+region buffers                     10       0.61
+taps                               131      2.70
+leaves and their clock pins        959      10.79
+clock gates                        48       0.32
+feed buffer of a clock gate        1        0.03
 bus and SPI tree buffers           6        0.07
-SRAM branches                      20       0.92
-total                                       16.41
+SRAM branches                      20       0.81
+total                                       16.17
 =================================  =======  ==========
 
-The taps take 0.58 mW more than planned and the leaves 0.44 mW more. In the
-final database the taps are 32 buffers of 8, as planned, 19 of 16, 42 of 4 and
-38 of 2, and the leaves 821 buffers of 2 and 135 of 4. The plan's
+The taps take 0.54 mW more than planned and the leaves 0.41 mW more. In the
+final database the taps are 30 buffers of 8, as planned, 17 of 16, 42 of 4 and
+42 of 2, and the leaves 824 buffers of 2 and 135 of 4. The plan's
 figures rest on placement estimates of the wires, and the difference was not
 broken down further. The total stays under the goal of 17.5 mW. The tree of
 release 1.2 drove its leaves through four more levels of inner buffers (4.74
@@ -816,15 +854,16 @@ and distance promise, with 0.15 ns for each buffer and 0.15 ns for each
 millimetre of wire. The branch is tried on the best dozen, each with a first
 buffer of 16 and of 8, and the choice whose lead comes nearest 0.8 ns
 (``SRAM_CLOCK_LEAD_AIM``) on placement estimates is kept. The SRAMs farthest
-from the pad choose first.
+from the pad choose first. In the grade's H (section 10.3) no branch is
+taken from the centre or arm nets, because those carry every register and a
+branch there would delay them all.
 
 The farthest banks, in channels 0 and 1, lie about 2,000 um of routed wire
-from the pad. On the placement of signoff-12 the four banks of channels 0 and
-1 and the free map take their branches from the pad buffer's net, the banks
-of lanes 4 to 7 from the root buffers' nets and the hit list from the SRAM
-root, and the tree stage reads leads of 0.682 to 0.862 ns on placement
-estimates. Routed, the SRAMs lead by 0.471 to 0.975 ns, so the shortest lead
-falls below the window (section 6.12).
+from the pad. On the placement of signoff-13 the banks of lanes 0, 1 and 4
+to 7 and the hit list take their branches from the pad buffer's net, and
+the banks of lanes 2 and 3 and the free map from a root buffer's net, and
+the tree stage reads leads of 0.554 to 0.814 ns on placement estimates.
+Routed, the SRAMs lead by 0.606 to 0.888 ns (section 6.12).
 
 At the slow corner an SRAM data input with ordinary slews needs 1.01 ns of
 hold, and its register's clock-to-output and wire give about 0.41 ns, so
@@ -862,47 +901,37 @@ values), and read setup at the slow corner about 0.05 ns better than it is.
 -------------------------
 
 The planned figures of this section are set against those of the routed
-layout of signoff-12 in the table below. The tree figures are the route
+layout of signoff-13 in the table below. The tree figures are the route
 figures at the slow corner with extracted wires and the LEF's via
 resistance, and the power is sign-off's at the fast corner.
 
 ==========================================  ==============  ==============
-Figure                                      Planned         Signoff-12
+Figure                                      Planned         Signoff-13
 ==========================================  ==============  ==============
-core_clk buffers, SRAM branch included      about 1,100     1,068
-buffers from the pad to a register          6               6
-mean insertion, pad output to registers     about 1.30 ns   1.581 ns
-skew at the registers                       about 0.2 ns    0.658 ns
-SRAM lead                                   0.5 to 1.0 ns   0.471 to
-                                                            0.975 ns
+core_clk buffers, SRAM branch included      about 1,100     1,072
+buffers from the pad to a register          5               5
+mean insertion, pad output to registers     about 1.40 ns   1.393 ns
+skew at the registers                       about 0.2 ns    0.214 ns
+SRAM lead                                   0.5 to 1.0 ns   0.606 to
+                                                            0.888 ns
 bus_clk and spi_sck levels                  4 and 5         4 and 5
 clock gate copies                           40              40
-clock network power                         about 17.0 mW   16.39 mW
+clock network power                         about 17.0 mW   16.14 mW
 ==========================================  ==============  ==============
 
-The insertion delay is 0.28 ns over the plan and 0.13 ns over the limit of
-1.45 ns. The skew is 0.658 ns against the budget of 0.35 ns. The registers
-arrive 3.893 to 4.551 ns after the edge at the pin, against 3.946 to 4.267 ns
-and a skew of 0.321 ns in signoff-11, so the latest registers arrive 0.28 ns
-later than in that build. The shortest SRAM lead, 0.471 ns, lies under the
-window, although the tree stage read no lead under 0.682 ns on placement
-estimates. The clock target check therefore meets 5 of its 8 targets and
-fails on the insertion delay, the skew and the SRAM lead. The placement
-estimates that the balance and the SRAM branches are fitted to read the
-routed trunks short, by 0.1 to 0.3 ns in earlier builds and the more so for
-the long trunks into the lane channels. Trials that balanced again on the
-global routes lengthened the insertion instead (run record "Clock tree of
-release 1.3"). In signoff-12 the 485 registers of lane channel 0 (taps 0 to
-6, 123 and 124) arrive about 0.35 ns after the mean. The router took their
-trunk, from ``clock_root_0`` to ``clock_region_0``, round the west side of
-the free map macro, 3,052 um against 1,838 um for the trunk to the same
-region through the 60 um gap between the free map and the bank column in
-signoff-11. The wire gives 0.415 ns and a slew of 0.889 ns at the region
-buffer. The branch of the lane 1 bank, in the same channel, reaches its pin
-after a wire of 0.41 ns, which gives the short lead (run record "Extension
-into any cached run", section 4).
-In signoff-8 the branch of the lane 1 bank slipped by 0.31 ns at routing and
-its lead fell to 0.359 ns.
+The clock target check meets all 8 of its targets. The registers arrive
+3.885 to 4.100 ns after the edge at the pin, and the mean arrivals below
+the 11 roots lie within 0.061 ns of each other, because global routing laid
+every trunk before the signals and the trunks kept their estimates. The
+shortest SRAM lead, 0.606 ns, is that of the lane 1 bank in channel 0, and
+the longest, 0.888 ns, that of the lane 7 bank beside the pad. The routed
+leads lie 0.03 to 0.09 ns above the tree stage's estimates.
+
+In signoff-12, whose global routing routed the clock nets together with the
+signals, the trunk into lane channel 0 went round the free map, 3,052 um
+against 1,838 um in signoff-11, and its 485 registers arrived 0.35 ns after
+the mean. That layout measured 1.581 ns of insertion, 0.658 ns of skew and
+SRAM leads of 0.471 to 0.975 ns (run record "Clock trees of signoff-13").
 
 6.13 Growth of the stock tree
 -----------------------------
@@ -938,6 +967,18 @@ Metal4      0.15        long vertical nets, kept open
 Metal5      0.15        long horizontal nets over the logic region, kept open
 ==========  ==========  ========================================================
 
+Before the flow's global routing command, the hook routes the clock trees
+first. Every net that is not a clock net above the leaves is held back as a
+special net, the clock nets above the leaves (235 in signoff-13) are routed
+alone, and the held nets are then released and marked for routing in an
+incremental session, which the flow's command closes
+(``GLOBAL_ROUTE_ARGS = -end_incremental``). The trunks and SRAM branches
+thus take the shortest way that the macros leave, and the signal nets route
+round them. Routed together with the signals in signoff-12, the trunk into
+lane channel 0 went round the free map, 3,052 um against about 1,840 um,
+and its registers arrived 0.35 ns after the mean (run record "Clock trees of
+signoff-13").
+
 Global routing is followed by design and timing repair on the route
 estimates, incremental routing and antenna diodes.
 
@@ -954,7 +995,10 @@ rule M1.b next to Metal1 wires.
 
 ``flow/eco.tcl`` extracts the routed database, reports setup and hold at both
 corners, and repairs what the extracted wires show. In the functional round it
-first makes every buffer that drives register clock pins slower than 0.21 ns
+first gives each core_clk tap the size of ``CLOCK_BALANCE_CELLS`` that brings
+the mean of its registers nearest the mean of all core_clk registers, which
+the tree stage could only estimate (38 of 124 taps in signoff-13). It then
+makes every buffer that drives register clock pins slower than 0.21 ns
 at the slow corner one size larger, and again while it stays slower and a
 larger size exists, because sign-off limits clock slew to 0.15 ns at the
 typical corner, which the flow does not time, and after the repair it recovers
@@ -963,9 +1007,12 @@ repairs slew and load with a margin of 15% and then setup and hold, legalizes,
 strips the wires of every net whose pins were added, moved or removed, and
 routes those nets again before the filler cells go back. The margin covers
 sign-off's slow corner, which extracts with the maximum wire capacitance,
-about 11% above the flow's nominal rules. Hold is repaired to the margin of
-section 6.11. The ECO runs once for each mode below, each round on the result
-of the one before.
+about 11% above the flow's nominal rules. The held scan_en tree (section 2.2)
+is released for the repair of slew and load and held again after it. Only
+the shift round times its nets, because scan_en is constant in the other
+modes, and in signoff-13 that round added 10 buffers to it. Hold is repaired
+to the margin of section 6.11. The ECO runs once for each mode below, each
+round on the result of the one before.
 
 ======  ==========================  ===========================================
 Round   Constraints                 Reason
@@ -1073,8 +1120,8 @@ grid step, and each tile array is moved down onto the grid afterwards.
 8. Results at routing
 =====================
 
-The figures below are those of the signoff-12 build, made from a clean
-checkout of commit 095b6b4, as ``make route-figures`` gives them. Timing in
+The figures below are those of the signoff-13 build, made from a clean
+checkout of commit de852eb, as ``make route-figures`` gives them. Timing in
 the flow is taken with the functional constraints, with placement estimates
 at the tree, route estimates at global routing and extracted wires with the
 LEF's via resistance from detailed routing on, and with the hold margin of
@@ -1088,34 +1135,36 @@ names. The release 1.2 figures (signoff-5 build) are given beside them.
 Kind                                    Cells      Release    Note
                                                    1.2
 ======================================  =========  =========  ==============================
-logic, registers included               33,389     33,129     40 clock gate copies included
+logic, registers included               33,361     33,129     40 clock gate copies and 21
+                                                              buffers of their test enables
+                                                              included
 tie cells of the logic                  1,728      1,716
-clock buffers and inverters             1,137      1,228      core_clk 1,068, bus_clk 58,
+clock buffers and inverters             1,141      1,228      core_clk 1,072, bus_clk 58,
                                                               spi_sck 12
-hold buffers                            1,665      1,231      the stage logs report 49 at
-                                                              the tree, 949 at global
-                                                              routing, and 486, 173 and 8
+hold buffers                            1,372      1,231      the stage logs report 76 at
+                                                              the tree, 1,212 at global
+                                                              routing, and 63, 17 and 4
                                                               in the ECO of func, mbist and
                                                               shift
-setup repair buffers                    5,979      6,160
-design rule repair buffers              1,077      1,153      fanout, slew, capacitance and
+setup repair buffers                    5,992      6,160
+design rule repair buffers              1,089      1,153      fanout, slew, capacitance and
                                                               wire length
 scan cells of the flow                  1,070      1,071      lockup latches, scan_en
                                                               buffers, scan-out muxes
-antenna diodes                          9          15
+antenna diodes                          12         15
 spare cells and their ties              1,440      1,440      720 and 720
 SRAM macros                             10         10
 pad ring                                348        348        pads, bond pads, corners,
                                                               fillers
-filler cells                            352,612    350,866
+filler cells                            352,891    350,866
 ======================================  =========  =========  ==============================
 
-The clock leaves are 821 buffers of 2 and 135 of 4, and the taps 32 buffers
-of 8, 19 of 16, 42 of 4 and 38 of 2. The ECO grew no clock buffer for slew
+The clock leaves are 824 buffers of 2 and 135 of 4, and the taps 30 buffers
+of 8, 17 of 16, 42 of 4 and 42 of 2. The ECO grew no clock buffer for slew
 in this build. The power recovery of the ECO's functional round took the
-cells that are not held from 796,393 to 792,463 um2, and turned 305
+cells that are not held from 796,135 to 792,203 um2, and turned 192
 registers of ``sg13g2_sdfrbpq_2`` into ``sg13g2_sdfrbpq_1``. At the tree
-stage it took them from 775,378 to 772,920 um2 and turned 120 registers.
+stage it took them from 775,671 to 773,025 um2 and turned 148 registers.
 
 The clock trees are given below at the slow corner with extracted wires, in
 ns from the clock edge at the pin. Arrivals are taken at the pad's output
@@ -1127,34 +1176,34 @@ clock's paths.
 =========  =========  =======  ======  =====  ===============  =====  ===============
 Clock      Registers  Buffers  Levels  Pad    Registers        Skew   SRAM lead
 =========  =========  =======  ======  =====  ===============  =====  ===============
-core_clk   6,948      1,068    6       2.581  3.893 to 4.551   0.658  0.471 to 0.975
-                                              (mean 4.162)            (20 pins)
-bus_clk    365        58       4       2.580  3.618 to 3.737   0.119  -0.056 (2 pins)
-                                              (mean 3.654)
-spi_sck    57         12       5       2.636  3.538 to 3.655   0.116  no SRAM
-                                              (mean 3.551)
+core_clk   6,948      1,072    5       2.633  3.885 to 4.100   0.214  0.606 to 0.888
+                                              (mean 4.026)            (20 pins)
+bus_clk    365        58       4       2.579  3.583 to 3.703   0.120  -0.036 (2 pins)
+                                              (mean 3.637)
+spi_sck    57         12       5       2.633  3.528 to 3.643   0.115  no SRAM
+                                              (mean 3.540)
 =========  =========  =======  ======  =====  ===============  =====  ===============
 
 The core_clk insertion delay, from the pad's output to the register mean, is
-1.581 ns. The build of signoff-11 read 1.491 ns, that of signoff-8
-1.500 ns, and release 1.2 1.663 ns by the same measure (1.584 ns with the
-flow's former via resistance).
+1.393 ns. The build of signoff-12 read 1.581 ns, that of signoff-11
+1.491 ns, that of signoff-8 1.500 ns, and release 1.2 1.663 ns by the same
+measure (1.584 ns with the flow's former via resistance).
 
 Routing gave the figures below.
 
 ======================================  =====================================
 Figure                                  Value
 ======================================  =====================================
-global route, tracks over the           746 on 613 gcell edges, all with
+global route, tracks over the           302 on 239 gcell edges, all with
 adjusted capacity                       free tracks
-global route after repair               823 on 616 gcell edges, all with
+global route after repair               1,353 on 940 gcell edges, all with
                                         free tracks
-tightest global route area              99% of what detailed routing fills,
-                                        in the gcell at (1,123.2, 1,540.8)
-                                        um, with 0.0% of the die above 100%
+tightest global route area              127% of what detailed routing fills,
+                                        in the gcell at (1,036.8, 921.6)
+                                        um, with 0.2% of the die above 100%
 detailed routing violations             0 after routing and after each ECO
-antenna repair                          205 jumpers, 9 diodes
-signal and clock wire                   4.34 m, 401,874 vias
+antenna repair                          177 jumpers, 12 diodes
+signal and clock wire                   4.41 m, 414,227 vias
 ======================================  =====================================
 
 The worst slack through the stages is listed below. Hold is not repaired at
@@ -1164,35 +1213,34 @@ hold buffers. Each ECO row is taken after its round.
 ======================  ======  =========  ========
 Stage                   Corner  Setup      Hold
 ======================  ======  =========  ========
-clock tree              slow    +0.542     -0.532
-clock tree              fast    +3.419     -0.280
-global routing          slow    +0.118     +0.067
-global routing          fast    +3.436     +0.033
-detailed routing        slow    -1.054     -0.093
-detailed routing        fast    +3.864     -0.100
-ECO, func               slow    +0.045     +0.068
-ECO, func               fast    +3.861     -0.023
-ECO, mbist              slow    +0.112     +0.074
-ECO, mbist              fast    +3.861     +0.006
-ECO, shift              slow    +0.107     +0.074
-ECO, shift              fast    +5.657     +0.009
+clock tree              slow    +0.504     -0.580
+clock tree              fast    +3.418     -0.280
+global routing          slow    +0.103     +0.040
+global routing          fast    +3.442     +0.023
+detailed routing        slow    -0.553     -0.040
+detailed routing        fast    +3.874     -0.065
+ECO, func               slow    +0.119     +0.059
+ECO, func               fast    +3.880     +0.005
+ECO, mbist              slow    +0.119     +0.060
+ECO, mbist              fast    +3.880     +0.008
+ECO, shift              slow    +0.131     +0.060
+ECO, shift              fast    +5.667     +0.010
 ======================  ======  =========  ========
 
-Setup slack falls by 0.42 ns from the tree to global routing and by 1.17 ns
-more with extracted wires, to -1.054 ns at the slow corner. The ECO repairs
+Setup slack falls by 0.40 ns from the tree to global routing and by 0.66 ns
+more with extracted wires, to -0.553 ns at the slow corner. The ECO repairs
 setup to a margin of 0.1 ns at the flow's RC and hold to the margin of
-section 6.11. The functional round left +0.045 ns of setup at the slow
-corner and -0.023 ns of hold at the fast corner, and the later rounds
-brought the functional mode to +0.112 and +0.009 ns on the final database
-(section 9.2). Before their rounds the mbist mode read -0.032 ns of hold at
-the fast corner, and the shift mode -0.242 ns of setup at the slow corner
-and -0.032 ns of hold at the fast corner, which the rounds repaired.
+section 6.11. The functional round left +0.119 ns of setup at the slow
+corner and +0.005 ns of hold at the fast corner. Before their rounds the
+mbist mode read -0.073 ns of hold at the fast corner, and the shift mode
+-0.104 ns of setup at the slow corner and -0.062 ns of hold at the fast
+corner, which the rounds repaired.
 
 8.1 Sign-off
 ------------
 
-The layout of commit 095b6b4 was built from a clean checkout and judged by
-a whole sign-off run, signoff-12, in the modes func, mbist and shift and at
+The layout of commit de852eb was built from a clean checkout and judged by
+a whole sign-off run, signoff-13, in the modes func, mbist and shift and at
 the three corners, with the static drop at the fast corner. It ended
 SIGNOFF PASS with 28 checks passed. The results of the layout checks are
 listed below.
@@ -1200,52 +1248,49 @@ listed below.
 ============  ==========  ====================================================
 Check         Items       Result
 ============  ==========  ====================================================
-slack         60 of 60    setup +0.156 ns (func and mbist, slow), hold
-                          +0.055 ns (func, mbist and shift, fast)
-clocks        18 of 18    clock-pin slew 118.2 ps at typical
+slack         60 of 60    setup +0.148 ns (func and mbist, slow), hold
+                          +0.059 ns (func, mbist and shift, fast)
+clocks        18 of 18    clock-pin slew 124.4 ps at typical
 electrical    28 of 28    the 13 board-facing outputs within their tables
-placement     3 of 3      cell area 843,627 um2
+placement     3 of 3      cell area 842,261 um2
 macros        15 of 15
 grid          11 of 11
-ir            2 of 2      static drop VDD 1.73%, VSS 1.03% at 110.70 mW
+ir            2 of 2      static drop VDD 1.44%, VSS 1.01% at 110.48 mW
 routing       6 of 6      no router marker
 antenna       1 of 1      the pad and bond pad inputs have no antenna values
                           in their LEF and are not checked
 drc           3 of 3      no marker of the main rules and density
 lvs           25 of 25    memories and pad cells as black boxes
-goals         9 of 9      power 110.70 mW, clock network 16.39 mW, cell area
-                          843,627 um2, hold +0.055 ns
+goals         9 of 9      power 110.48 mW, clock network 16.14 mW, cell area
+                          842,261 um2, hold +0.059 ns
 ============  ==========  ====================================================
 
-The static drop on VDD is 1.73%, against 1.38% in signoff-11, 1.61% in
-signoff-8 and 1.22% in release 1.2. Its worst point lies at the pad buffer
-below the core_clk pad, in the cluster of clock buffers at the core edge
-there (the pad buffer, the roots and the first buffers of the SRAM
-branches), which switch every cycle. The worst point on VSS lies at a root
-in the same cluster. The grid's current density, from the run's own IR
-currents at the fast corner and the DC limits of the technology LEF, peaks
-at 0.574 of the limit on a VDD Metal1 rail at (1,346.4, 1,969.4) um in the
-same place, against 0.527 in signoff-11, 0.526 in signoff-8 and 0.259 on a
-TopVia2 array in release 1.2.
+The static drop on VDD is 1.44%, against 1.73% in signoff-12, 1.38% in
+signoff-11, 1.61% in signoff-8 and 1.22% in release 1.2. Its worst point
+lies at the pad buffer below the core_clk pad, in the cluster of clock
+buffers at the core edge there (the pad buffer, the root buffers, the roots
+and the first buffers of the SRAM branches), which switch every cycle. The
+worst point on VSS lies at a root in the same cluster. The grid's current
+density, from the run's own IR currents at the fast corner and the DC limits
+of the technology LEF, peaks at 0.518 of the limit on a VDD Metal1 rail at
+(1,347.3, 1,969.4) um in the same place, against 0.574 in signoff-12, 0.527
+in signoff-11, 0.526 in signoff-8 and 0.259 on a TopVia2 array in release
+1.2.
 
 8.2 Open items
 --------------
 
-The core_clk insertion delay (1.581 ns against 1.45 ns), the skew
-(0.658 ns against 0.35 ns) and the shortest SRAM lead (0.471 ns against
-0.5 ns) miss the targets of this release, so the clock target check fails
-on three of its eight targets (section 6.12), and the three stand in
-``signoff/pending``. In signoff-11 only the insertion delay missed its
-target. The tree did not reproduce within
-0.05 ns of skew on the placement of release 1.0 (run record "Clock tree of
-release 1.3", section 5). The kit's extra rule decks are left out of the
-sign-off configuration, because the deck of the n-well rules takes two to
-four hours on one thread. In a run of their own on a rebuild of the
-signoff-8 layout, all six ended with no marker, as did all six on the
-layout of metal revision 1 of that base (release record "Release 1.4 run",
-section 5). On the GDS of signoff-12 all six ended with no marker on the
-chip and on the grade, and they have not run on metal revision 1 of that
-base.
+Every target of the clock target check is met (section 6.12). The tree of
+release 1.3 did not reproduce within 0.05 ns of skew on the placement of
+release 1.0 (run record "Clock tree of release 1.3", section 5), and that
+comparison was not made again for the present tree. The kit's extra rule
+decks are left out of the sign-off configuration, because the deck of the
+n-well rules takes two to four hours on one thread. In a run of their own
+on a rebuild of the signoff-8 layout, all six ended with no marker, as did
+all six on the layout of metal revision 1 of that base (release record
+"Release 1.4 run", section 5). On the GDS of signoff-12 all six ended with
+no marker on the chip and on the grade. They have not run on the GDS of
+signoff-13.
 The fill is not read back into timing. The current density is static, from
 the mean power of the bench's workload run.
 
@@ -1301,8 +1346,8 @@ Metal revision 1 adds the malformed-command flag (``STATUS`` bit 5) and the
 and the hierarchy between them, applied to a copy of the frozen RTL. The flag
 sets while an error record waits in the sequencer (``kind_error_q`` and
 ``final_pending_q``), which is the only state in which both are 1. The figures
-of this section are those of the fix on the final database of signoff-12
-(commit 095b6b4).
+of this section are those of the fix on the final database of signoff-13
+(commit de852eb).
 
 The fix is the 19 gates below. The register file's read data register
 (``rdata_q``) loads the read value while a read request is pending, and the
@@ -1353,7 +1398,7 @@ file registers. Its reset is taken from the buffer stage of the reset net of
 ``rdata_q[5]``, which holds that net, the net that feeds its buffer and every
 other net that a buffer on the feeding net drives. The nearest of these with
 fewer than 8 loads is taken, so that the kit's fanout limit holds. In this
-base the reset net of ``rdata_q[5]`` (``net9392``) is the nearest and drives
+base the reset net of ``rdata_q[5]`` (``net9202``) is the nearest and drives
 3 loads, so the flag register's reset is on that net, which drives 4 loads
 with it. The flag register stays off the scan chains with its scan inputs tied
 low, because joining a chain would change the chain order, the scan shift
@@ -1373,25 +1418,23 @@ The router laid 54 nets again with no violation. They are the 19 new nets, the
 The longest new net is 595 um (``flag_hold_n``, from group 34 to group 25),
 and the longest existing net that gained a pin is ``kind_error_q`` at 396 um.
 In the functional mode the flow's timing of the whole chip stayed at
-+0.112 ns of setup at the slow corner, and its hold at +0.074 ns at the slow
-corner and +0.009 ns at the fast corner. The stage reports the paths through
++0.119 ns of setup at the slow corner, and its hold at +0.060 ns at the slow
+corner and +0.010 ns at the fast corner. The stage reports the paths through
 the flag and into the flag register after the fix, with the slack below, in
 ns, in the functional mode with the flow's hold margin included.
 
 ==========================================  ============  ============
 Endpoint                                    Setup slow    Hold fast
 ==========================================  ============  ============
-``rdata_q[5]``, paths through the flag      5.46          0.45
-flag register, D                            3.76          0.42
-flag register, RESET_B                      4.45          0.81
+``rdata_q[5]``, paths through the flag      5.47          0.44
+flag register, D                            3.89          0.42
+flag register, RESET_B                      2.14          1.67
 ==========================================  ============  ============
 
-Metal revision 1 was made on the final database of signoff-12 and judged in
-the same clone with ``signoff/kilsyth_eco1.toml``. Its first run failed the
-record check alone, on 10,966 excepted endpoints against the 10,995
-recorded for it in signoff-11, and the run that renewed the record ended
-SIGNOFF PASS with 29 checks passed. The run gave setup +0.156 ns, hold +0.055 ns,
-110.38 mW and a clock network of 16.38 mW. The ``[frozen]`` table found no
+Metal revision 1 was made on the final database of signoff-13 and judged in
+the same clone with ``signoff/kilsyth_eco1.toml``, with the record renewed.
+The run ended SIGNOFF PASS with 29 checks passed and gave setup +0.148 ns,
+hold +0.059 ns, 110.16 mW and a clock network of 16.13 mW. The ``[frozen]`` table found no
 change in the base layers, pins and outline or in TopVia1 to TopMetal2, the
 goals found no cell added, removed, moved or resized, and the XOR of the base
 layers against the chip's GDS found all 29 compared layers equal.
@@ -1460,7 +1503,7 @@ and the sequencer) and the sequencer's broadcast to the write-back
 registers of all lanes. That broadcast spans the bank column, which no
 move of the macros or channels inside the core shortens, so the floorplan
 is the chip's. Synthesis at 6.667 ns took the logic depth out, and
-placement and repair buffered the broadcast. In signoff-12 the grade's
+placement and repair buffered the broadcast. In signoff-13 the grade's
 placement has 45,531 cells at 53.5% utilization, as its floorplan report
 gives them. In signoff-10 the grade read -0.014 ns of setup at placement
 with ideal clocks.
@@ -1472,31 +1515,33 @@ with ideal clocks.
 core_clk tree as a trunk and an H. Each region group of section 6.2 is
 entered at its region buffer, or for a lane channel at the channel's mouth
 in the corridor (``CLOCK_CORRIDOR``), where the chip's channel roots also
-start their trunks. The pad buffer drives a trunk to a centre buffer at the
-mean of the entries, and the centre buffer drives four arm buffers, each at
+start their trunks. A root buffer beside the pad, on the pad cell's net
+beside the pad buffer, drives a trunk to a centre buffer at the mean of the
+entries, and the centre buffer drives four arm buffers, each at
 the mean of a quarter of the entries, cut by halving as in section 6.2. A
 root stands beside its arm, or at the mouth of its lane channel, and drives
 the trunk to its region buffer. The levels below the roots, the clock
 gates, the test multiplexers, the balance and the early SRAM branches are
 those of section 6.
 
-The levels from the pad to a register are listed below.
+The levels from the pad to a register are listed below, with their counts
+in signoff-13.
 
 =================  ============================  =====================================
 Level              Cell                          Stands
 =================  ============================  =====================================
-pad buffer         ``sg13g2_buf_16``             beside the core_clk pad
-centre buffer      ``sg13g2_buf_16``             at (961, 1,197) um
+root buffer        ``sg13g2_buf_16``             beside the core_clk pad
+centre buffer      ``sg13g2_buf_16``             at (977, 1,148) um
 arm buffer         ``sg13g2_buf_16``, 4          at the mean of its quarter
 root               ``sg13g2_buf_16``, sized      beside its arm, or at its channel's
                    down by the balance, 11       mouth
-region buffer      ``sg13g2_buf_16``, 11         at its taps' centroid
-tap                ``sg13g2_buf_8``, 132         as in section 6.5
+region buffer      ``sg13g2_buf_16``, 10         at its taps' centroid
+tap                ``sg13g2_buf_8``, 131         as in section 6.5
 leaf               ``sg13g2_buf_2`` or ``_4``    as in section 6.5
 =================  ============================  =====================================
 
-That is seven buffers, one more than the chip's tree, where the pad
-buffer drove two root buffers and the roots beside the pad. The first H
+That is seven buffers, two more than the chip's tree, where the root
+buffers drive the roots beside the pad. The first H
 led each channel trunk through a repeater at the mouth, which made eight
 levels, so the channel's root was moved to the mouth instead (run record
 "150 MHz speed grade", section 2.2).
@@ -1504,8 +1549,9 @@ levels, so the channel's root was moved to the mouth instead (run record
 The grade's targets follow from its budgets. The insertion delay binds no
 pin budget (the shift-mode pins keep several nanoseconds at 1.85 ns), and
 what the tree costs a register path is the 5% derate on the clock below
-the common point of its two registers. Registers in different regions share
-about 0.3 ns of the chip's tree and about 0.6 ns of the H, so an insertion
+the common point of its two registers. Registers in different regions
+shared about 0.3 ns of the chip's tree of release 1.3 and share about
+0.6 ns of the H, so an insertion
 delay of 1.80 ns under the H leaves them no more derated clock (about
 1.2 ns on each side) than the 1.500 ns that the chip measured in release 1.3
 did. The skew target of 0.31 ns is the skew that the
@@ -1516,75 +1562,68 @@ lead at which no SRAM address pin needs a hold buffer at the slow corner,
 and its upper end keeps 0.55 ns from the read data hold at the fast corner.
 The level counts are the H's seven and the chip's four and five below the
 test multiplexers, and the buffer counts are the chip's. The routed
-figures of signoff-12 at the slow corner with extracted wires are listed
+figures of signoff-13 at the slow corner with extracted wires are listed
 below for the chip and the grade.
 
 =======================  ==============  ==============  ================
 Figure                   Chip            Grade           Grade's target
 =======================  ==============  ==============  ================
-insertion delay          1.581 ns        1.858 ns        at most 1.80 ns
-skew                     0.658 ns        0.321 ns        at most 0.31 ns
-core_clk levels          6               7               at most 7
-SRAM lead                0.471 to        0.629 to        0.6 to 1.1 ns
-                         0.975 ns        1.088 ns
-clock buffers            1,068           1,077           at most 1,300
-hold buffers             1,665           1,160           at most 1,800
+insertion delay          1.393 ns        1.731 ns        at most 1.80 ns
+skew                     0.214 ns        0.252 ns        at most 0.31 ns
+core_clk levels          5               7               at most 7
+SRAM lead                0.606 to        0.766 to        0.6 to 1.1 ns
+                         0.888 ns        1.071 ns
+clock buffers            1,072           1,086           at most 1,300
+hold buffers             1,372           707             at most 1,800
 =======================  ==============  ==============  ================
 
-The H's insertion delay is 0.28 ns longer than the star's, because the
-centre and arm levels replace one root buffer level. Registers in
+The H's insertion delay is 0.34 ns longer than the chip's, because the
+centre and arm levels add two buffers to the chip's five. Registers in
 different regions share the tree down to the centre buffer, about 0.6 ns
-below the pad, instead of about 0.3 ns, so the part of their clock paths
+below the pad, instead of about 0.25 ns, so the part of their clock paths
 that the derate sets against each other is no longer than on the chip's
-tree. The SRAM leads sit inside the grade's window, and the grade has 30%
-fewer hold buffers than the chip. The insertion delay misses its target by
-0.058 ns and the skew by 0.011 ns, so the clock target check meets 6 of its
-8 targets on the grade. In signoff-11 the grade read 1.711 ns and
-0.317 ns, and in signoff-10 its skew was 0.281 ns.
+tree. The clock target check meets all 8 of its targets on the grade, and
+every clock pin meets the sign-off slew limit. In signoff-12, before the
+clock nets were routed first, the grade read 1.858 ns and 0.321 ns, and a
+command FIFO register hung on 1,552 um of leaf wire at 168.26 ps of slew
+(run record "Clock trees of signoff-13").
 
 10.4 Sign-off
 -------------
 
-The grade's layout was built from a clean checkout of commit 095b6b4 in
-signoff-12 and judged by the sign-off command with
+The grade's layout was built from a clean checkout of commit de852eb in
+signoff-13 and judged by the sign-off command with
 ``signoff/kilsyth_150.toml`` in the modes func, mbist and shift at the three
-corners. The run that renewed the record ended SIGNOFF OPEN with 23 checks
+corners, with the record renewed. The run ended SIGNOFF OPEN with 24 checks
 passed. The bench, coverage, mutant and gate-level checks stay open on the
-watchdog of the bench's ``flag_meet`` test at 6.667 ns, and the clocks
-check on one clock pin, as ``signoff/pending`` lists them. That pin, of
-``u_core.u_cmd_fifo.entry_q[0][12]``, reads 168.3 ps of slew at the typical
-corner against 150 ps. Its leaf in the bus tree, ``clock_tap_114_leaf_1``,
-was grown by the ECO to a buffer of 16, the largest size, and still read
-0.210 ns at the slow corner, so the wire and not the leaf sets its slew.
-The first run had also failed the record check, on 10,974 excepted
-endpoints against the 10,988 recorded for the grade in signoff-11. The
-results of the layout checks are listed below.
+watchdog of the bench's ``flag_meet`` test at 6.667 ns, as
+``signoff/pending`` lists them. The results of the layout checks are listed
+below.
 
 ============  ==========  ====================================================
 Check         Items       Result
 ============  ==========  ====================================================
-slack         60 of 60    setup +0.171 ns (func and mbist, slow), hold
-                          +0.053 ns (mbist and shift, fast)
-clocks        15 of 18    clock-pin slew 168.3 ps at typical on one pin of
-                          7,371, over the limit of 150 ps in every mode
+slack         60 of 60    setup +0.199 ns (func and mbist, slow), hold
+                          +0.059 ns (func, mbist and shift, fast)
+clocks        18 of 18    clock-pin slew 126.4 ps at typical
 electrical    28 of 28    the 13 board-facing outputs within their tables
-placement     3 of 3      cell area 842,575 um2
+placement     3 of 3      cell area 841,771 um2
 macros        15 of 15
 grid          11 of 11
-ir            2 of 2      static drop VDD 1.45%, VSS 1.13% at 122.61 mW
+ir            2 of 2      static drop VDD 1.41%, VSS 1.11% at 122.84 mW
 routing       6 of 6      no router marker
 antenna       1 of 1      the pad and bond pad inputs have no antenna values
                           in their LEF and are not checked
 drc           3 of 3      no marker of the main rules and density
 lvs           25 of 25    memories and pad cells as black boxes
-goals         9 of 9      power 122.61 mW, clock network 18.67 mW, setup
+goals         9 of 9      power 122.84 mW, clock network 18.90 mW, setup
                           and hold slack at least 0
 ============  ==========  ====================================================
 
 The static drop's worst point on VDD lies at the pad buffer below the
-core_clk pad, as on the chip, and its worst point on VSS at a NOR gate at
-(998.0, 1,148.8) um in the logic region. The drop on VDD is 1.45%, against
-1.73% on the chip and 1.41% in signoff-11. The grid's current density peaks
-at 0.374 of the DC limit on a VDD Metal1 rail at the same place as the
-chip's, against 0.574 on the chip (``make g150-do-check-current``). The
-clock network takes 18.67 mW of the 19.7 mW goal, which leaves 5.2%.
+core_clk pad, as on the chip, and its worst point on VSS at a clock leaf at
+(1,551.5, 1,073.8) um in lane channel 1. The drop on VDD is 1.41%, against
+1.44% on the chip and 1.45% in signoff-12. The grid's current density peaks
+at 0.308 of the DC limit on a VDD Metal1 rail beside the pad's clock
+buffers, against 0.518 on the chip (``make g150-do-check-current``). The
+clock network takes 18.90 mW of the 19.7 mW goal, which leaves 4.1%.

@@ -588,9 +588,9 @@ port's capture register at 6.667 ns, against 1.23 ns at 7.5 ns.
 The chip's tree drives each region buffer from a root of its own beside the
 north pad, so the trunks run up to 2,100 um and their routed delay exceeded
 the placement estimates that the balance fits by 0.1 to 0.3 ns. The grade's
-top is a trunk from the pad buffer to a centre buffer in the middle of the
-region buffers, and an H of four arm buffers, each at the middle of a
-quarter of the region buffers. A root stands beside its arm, or at the
+top is a trunk from a root buffer beside the pad to a centre buffer in the
+middle of the region buffers, and an H of four arm buffers, each at the
+middle of a quarter of the region buffers. A root stands beside its arm, or at the
 mouth of its lane channel, and drives a trunk of at most about 700 um to
 its region buffer, so every region's wire is short and of about equal
 length, and paths between regions share the tree down to the centre or an
@@ -600,7 +600,7 @@ the chip. The planned insertion delay is the sum below.
 =============================================  ==========
 Part                                           Delay (ns)
 =============================================  ==========
-pad net and pad buffer                         0.15
+pad net and root buffer                        0.15
 trunk of about 1,000 um to the centre buffer   0.25
 centre buffer with four arms                   0.20
 arm buffer with its roots                      0.15
@@ -611,7 +611,8 @@ leaf with its 8 clock pins and their wire      0.25
 =============================================  ==========
 
 The sum is 1.60 ns with seven buffers from the pad to a register, against
-1.30 ns planned and 1.500 ns measured for the chip's six. A lane clock gate
+1.30 ns planned and 1.500 ns measured for the six of the chip's tree of
+release 1.3. A lane clock gate
 takes the place of a region buffer and is about 0.1 ns slower, which the
 balance takes out of the ungated branches.
 
@@ -619,7 +620,7 @@ The insertion delay itself binds no budget. The shift-mode pins keep
 several nanoseconds at 1.85 ns, and what the tree costs the register paths
 is the derate on the part below the common point of two registers. On the
 chip's tree that part is about 1.2 ns for registers in different regions,
-because they share only the pad buffer and a root buffer. Under the H they
+because they share only the top of the tree beside the pad. Under the H they
 share about 0.6 ns down to the centre buffer, so an insertion delay of up to
 1.80 ns costs them no more derate than the chip's tree did. The grade's
 targets are therefore an insertion delay of at most 1.80 ns, a skew of at
