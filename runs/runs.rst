@@ -92,6 +92,26 @@ g150-12       7e5bacd  sign-off         +0.17    0.0      +0.05    0         0  
 trunk-1       addf3db  global route     --       --       --       0         --    --          cached_run_extension
 trunk-2       addf3db  route figures    +0.09    0.0      -0.01    0         0     --          cached_run_extension
 extra-drc-12  095b6b4  extra DRC        --       --       --       --        0     --          cached_run_extension
+grt-1         671e75b  global route     --       --       --       --        --    --          clock_tree_routing
+grt-2         671e75b  global route     --       --       --       --        --    --          clock_tree_routing
+grt-3         671e75b  global route     --       --       --       --        --    --          clock_tree_routing
+fm-160        671e75b  global route     +0.30    0.0      +0.03    --        --    --          clock_tree_routing
+fm-450        671e75b  global route     +0.23    0.0      +0.02    --        --    --          clock_tree_routing
+fm-300        671e75b  final DEF        +0.09    0.0      -0.01    0         0     --          clock_tree_routing
+cf-1          671e75b  global route     --       --       --       --        --    --          clock_tree_routing
+ct-a          671e75b  final DEF        +0.11    0.0      -0.00    0         0     --          clock_tree_routing
+ct-b          671e75b  final DEF        +0.10    0.0      +0.01    0         0     --          clock_tree_routing
+ct-c          671e75b  final DEF        +0.11    0.0      +0.00    0         0     --          clock_tree_routing
+ct-d          671e75b  final DEF        +0.04    0.0      +0.01    0         0     --          clock_tree_routing
+ct-e          671e75b  final DEF        +0.11    0.0      +0.01    0         0     --          clock_tree_routing
+ct-f          671e75b  final DEF        +0.07    0.0      +0.01    0         0     --          clock_tree_routing
+ct-g          671e75b  final DEF        +0.12    0.0      +0.01    0         0     --          clock_tree_routing
+g-a           671e75b  final DEF        +0.09    0.0      +0.01    0         0     --          clock_tree_routing
+g-b           671e75b  final DEF        +0.09    0.0      +0.00    0         0     --          clock_tree_routing
+g-c           671e75b  final DEF        +0.14    0.0      +0.01    0         0     --          clock_tree_routing
+signoff-13    de852eb  sign-off         +0.15    0.0      +0.06    0         0     0.84 cells  clock_tree_routing
+eco1-13       de852eb  sign-off         +0.15    0.0      +0.06    0         0     0.84 cells  clock_tree_routing
+g150-13       de852eb  sign-off         +0.20    0.0      +0.06    0         0     0.84 cells  clock_tree_routing
 ============  =======  ===============  =======  =======  =======  ========  ====  ==========  =================
 
 The DRC column of signoff-1 reads n/f because its DRC deck had not finished
@@ -220,3 +240,13 @@ Trunk-2 ran the router's own clock tree repair at the start of the ECO on
 the same copy, and its figures are the flow's after the ECO's functional
 round. Extra-drc-12 ran the kit's extra rule decks on the GDS of the chip
 and the grade of signoff-12.
+
+Grt-1 to grt-3, fm-160, fm-450 and cf-1 routed globally the tree database
+of signoff-12, or of a working copy with the free map moved, alone, and
+their figures are the flow's at global routing where the flow ran. Fm-300,
+ct-a to ct-g and g-a to g-c are layouts from working copies of commit
+671e75b with the changes that the record clock_tree_routing lists, and
+their WNS and hold figures are the ECO stage's, with hold to the flow's
+margin. Signoff-13 built commit de852eb, in which global routing lays the
+clock trees first, from a clean checkout, and judged the chip, metal
+revision 1 and the grade with the record renewed.
