@@ -102,9 +102,9 @@ Supply     Pads  Nominal  Range            Feeds
 
 All 16 supply pads must be bonded. The core grid is fed through a core ring
 from one VDD and one VSS pad on every side, and the static drop was computed
-with those eight pads as its only sources. In signoff-12 it was 1.73% on VDD
-and 1.03% on VSS at the fast corner, against 3% for each rail, and the drop
-of the package and board comes on top of it. Sign-off gave 110.7 mW at the
+with those eight pads as its only sources. In signoff-13 it was 1.44% on VDD
+and 1.01% on VSS at the fast corner, against 3% for each rail, and the drop
+of the package and board comes on top of it. Sign-off gave 110.5 mW at the
 fast corner for the testbench's workload run, and no separate figure for
 IOVDD.
 
@@ -146,9 +146,9 @@ uncertainty, which must cover the jitter of the clock source. The duty cycle
 of ``spi_sck`` matters, because ``spi_miso`` leaves on its falling edge.
 
 The port budgets of section 4 are taken at the pins, so the clock trees
-inside the chip are part of the chip's own timing. In signoff-12 the mean
+inside the chip are part of the chip's own timing. In signoff-13 the mean
 clock arrival at the registers of each clock, from its pin at the slow
-corner, was 1.88 ns for ``core_clk``, 1.39 ns for ``bus_clk`` and 1.31 ns
+corner, was 1.76 ns for ``core_clk``, 1.38 ns for ``bus_clk`` and 1.30 ns
 for ``spi_sck`` (release 1.2: 1.96, 1.51 and 1.48 ns), and the
 hand-off Liberty views carry these trees in their pin timing.
 
@@ -250,7 +250,7 @@ interface specification, section 3.3.
 --------
 
 In scan mode every register except the first stages of the synchronizers is in
-one of eight chains, 917 or 918 registers long in the layout of signoff-12,
+one of eight chains, 917 or 918 registers long in the layout of signoff-13,
 with two lockup latches. Chain i enters at ``cmd_data[i]`` and leaves at
 ``res_data[i]``, and the layout flow writes the lengths and order of the
 chains to ``scan_chains.txt`` in its build folder. The tester conditions are
@@ -542,7 +542,7 @@ every mismatch, decodes each read from the driven ``spi_sck`` and
 generates the pattern and runs the three replays below, and
 ``make pattern-rtl`` replays the pattern on the RTL.
 
-The results on the routed netlist of signoff-12 (commit 095b6b4) are listed
+The results on the routed netlist of signoff-13 (commit de852eb) are listed
 below. The replay on the RTL is that of signoff-5, on the RTL before the
 write extension was repaired, and was not repeated.
 
@@ -606,15 +606,16 @@ extra design rules            the kit's extra decks are left out in the release
                               1.3, of metal revision 1 on release 1.3 and of
                               the grade's release 1.5 layout, and on the chip
                               and the grade of signoff-12. They have not run on
-                              metal revision 1 of signoff-12
+                              the layouts of signoff-13, nor on metal revision 1
+                              of signoff-12 or signoff-13
 memories and pad cells        black boxes in DRC and LVS. The 687 Pad.fR
                               markers where a bond pad meets its pad cell are
                               not counted
 antennas                      the inputs of the pad cells and bond pads carry
                               no antenna values in their LEF
 current density               static, from the mean power of the workload run
-                              at the fast corner, worst 0.574 of the DC limit
-                              in signoff-12.
+                              at the fast corner, worst 0.518 of the DC limit
+                              in signoff-13.
                               Peak and RMS currents were not judged
 static drop                   static only, with ideal supplies at the pads and
                               the pads' own current left out. IOVDD and IOVSS
@@ -658,7 +659,7 @@ supplies and the pin timing of sections 1 to 5 are unchanged.
 
 The layers that differ between the two revisions are listed below. Every
 other layer of the GDS is equal in both, as the XOR of the base layer check
-shows on every shape and text (29 layers equal in signoff-12).
+shows on every shape and text (29 layers equal in signoff-13).
 
 =========================  =======================================================
 Layers                     Content in the GDS
@@ -715,8 +716,8 @@ simulated at 133 MHz only in the zero-delay tester pattern runs of section
 with a 50% duty cycle and the same 0.2 ns of setup uncertainty for the
 jitter of its source, and at 25 MHz during scan shift. ``bus_clk``,
 ``spi_sck`` and every pin budget of section 4 are unchanged. In the grade's
-sign-off run of signoff-12 the mean clock arrival at the registers, from the
-pin at the slow corner, was 2.15 ns for ``core_clk``, 1.49 ns for
+sign-off run of signoff-13 the mean clock arrival at the registers, from the
+pin at the slow corner, was 2.06 ns for ``core_clk``, 1.54 ns for
 ``bus_clk`` and 1.28 ns for ``spi_sck``. The core clock tree is deeper than the chip's (an
 H of seven buffer levels, layout notes section 10.3), which the hand-off
 Liberty views carry in their pin timing.
