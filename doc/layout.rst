@@ -925,13 +925,8 @@ the 11 roots lie within 0.061 ns of each other, because global routing laid
 every trunk before the signals and the trunks kept their estimates. The
 shortest SRAM lead, 0.606 ns, is that of the lane 1 bank in channel 0, and
 the longest, 0.888 ns, that of the lane 7 bank beside the pad. The routed
-leads lie 0.03 to 0.09 ns above the tree stage's estimates.
-
-In signoff-12, whose global routing routed the clock nets together with the
-signals, the trunk into lane channel 0 went round the free map, 3,052 um
-against 1,838 um in signoff-11, and its 485 registers arrived 0.35 ns after
-the mean. That layout measured 1.581 ns of insertion, 0.658 ns of skew and
-SRAM leads of 0.471 to 0.975 ns (run record "Clock trees of signoff-13").
+leads lie 0.03 to 0.09 ns above the tree stage's estimates. The run record
+"Clock trees of signoff-13" compares these figures with earlier layouts.
 
 6.13 Growth of the stock tree
 -----------------------------
@@ -974,10 +969,9 @@ alone, and the held nets are then released and marked for routing in an
 incremental session, which the flow's command closes
 (``GLOBAL_ROUTE_ARGS = -end_incremental``). The trunks and SRAM branches
 thus take the shortest way that the macros leave, and the signal nets route
-round them. Routed together with the signals in signoff-12, the trunk into
-lane channel 0 went round the free map, 3,052 um against about 1,840 um,
-and its registers arrived 0.35 ns after the mean (run record "Clock trees of
-signoff-13").
+round them. Routed together with the signals, a trunk into lane channel 0
+can lose the corridor beside the bank column and go round the free map,
+about 1,200 um longer than the estimate that the balance is fitted to.
 
 Global routing is followed by design and timing repair on the route
 estimates, incremental routing and antenna diodes.
@@ -1583,10 +1577,7 @@ different regions share the tree down to the centre buffer, about 0.6 ns
 below the pad, instead of about 0.25 ns, so the part of their clock paths
 that the derate sets against each other is no longer than on the chip's
 tree. The clock target check meets all 8 of its targets on the grade, and
-every clock pin meets the sign-off slew limit. In signoff-12, before the
-clock nets were routed first, the grade read 1.858 ns and 0.321 ns, and a
-command FIFO register hung on 1,552 um of leaf wire at 168.26 ps of slew
-(run record "Clock trees of signoff-13").
+every clock pin meets the sign-off slew limit.
 
 10.4 Sign-off
 -------------
