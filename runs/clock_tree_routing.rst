@@ -50,8 +50,8 @@ The clock gate ``g_lane[7]...u_cell_channel_1_2`` stood in channel 1, whose
 trunk already carried seven gates, so the plan hung it on the trunk of
 channel 2 and its wire ran down the east edge of the bank column.
 
-The grade's command FIFO register ``entry_q[0][12]`` hung on a leaf whose
-other pins were result port registers 1,552 um away. The tap and leaf cuts
+The grade's command FIFO register ``entry_q[0][12]`` hung on a leaf
+1,552 um away, whose other pins were result port registers. The tap and leaf cuts
 halve groups by count, so a group can take a few registers of a far
 cluster. The chip's tree held 34 such pins further than 150 um from their
 leaf, and the grade's 40.
@@ -65,36 +65,48 @@ by 0.151 ns on the chip of signoff-12.
 =========
 
 The trials below ran from working copies of commit 671e75b with the named
-changes, each from a fresh floorplan, or from the tree stage where only the
-tree changed, to the final database and the route figures. Global routing
-trials ran on the tree database of the named build alone.
+changes. The global routing trials routed the tree database of signoff-12,
+or of a working copy with the free map moved, alone, and their result is
+the guide length of the long clock nets.
 
-=========  ===================================================  ===========  =========  ===========
-Trial      Change                                               Skew (ns)    Insertion  SRAM lead
-                                                                             (ns)       (ns)
-=========  ===================================================  ===========  =========  ===========
+=========  ===================================================  ================================
+Trial      Change                                               Result
+=========  ===================================================  ================================
 grt-1      length bound of 2,000 um on the four long nets,      guides unchanged
            the router's own command
 grt-2      no spacing rule on eight clock nets                  trunk to channel 0 at 2,844 um
-grt-3      no upper-layer adjustment                            2,110 um, but other trunks longer
-fm-160     free map 160 um clear of the column                  three trunks 470 to 650 um long
-fm-450     free map 450 um clear                                four trunks 420 to 950 um long
-fm-300     free map 300 um clear, chip laid out                 0.410        1.564      0.767-0.971
-cf-1       clock tree nets routed first, on signoff-12's tree   trunk to channel 0 at 1,850 um
-ct-a       clock-first, roots for full regions, leaf reach      0.382        1.537      0.777-0.930
-ct-b       ct-a with root buffers on the pad cell               0.379        1.395      0.615-0.886
-ct-c       ct-b with lone roots in the balance, early gates     0.364        1.399      0.616-0.894
+grt-3      no upper-layer adjustment                            that trunk at 2,110 um, other
+                                                                trunks longer
+fm-160     free map 160 um clear of the column                  three trunks 470 to 650 um over
+                                                                their half perimeter
+fm-450     free map 450 um clear                                four trunks 420 to 950 um over
+cf-1       clock tree nets routed first                         trunk to channel 0 at 1,850 um,
+                                                                lane 0 and 1 branches at 1,886
+                                                                and 1,872 um
+=========  ===================================================  ================================
+
+The layout trials ran each from a fresh floorplan, or from the tree stage
+where only the tree changed, to the final database and the route figures.
+
+=========  ===================================================  =========  =========  ===========
+Trial      Change                                               Skew (ns)  Insertion  SRAM lead
+                                                                           (ns)       (ns)
+=========  ===================================================  =========  =========  ===========
+fm-300     free map 300 um clear, chip laid out                 0.410      1.564      0.767-0.971
+ct-a       clock-first, roots for full regions, leaf reach      0.382      1.537      0.777-0.930
+ct-b       ct-a with root buffers on the pad cell               0.379      1.395      0.615-0.886
+ct-c       ct-b with lone roots in the balance, early gates     0.364      1.399      0.616-0.894
            one level lower
-ct-d       ct-c with feed buffers and taps sized again in the   0.237        1.400      0.608-0.893
+ct-d       ct-c with feed buffers and taps sized again in the   0.237      1.400      0.608-0.893
            ECO
-ct-e       ct-d with the scan_en reach for gate copies          0.214        1.394      0.605-0.888
-ct-f       ct-e with the upper scan_en nets twice as wide       0.233        1.398      0.622-0.892
-ct-g       ct-e with the scan_en tree repaired in the ECO       0.214        1.393      0.606-0.888
-g-a        grade, as ct-a                                       0.289        1.831      0.681-1.053
-g-b        grade, as ct-d with a root buffer for the centre     0.256        1.708      0.737-1.046
+ct-e       ct-d with the scan_en reach for gate copies          0.214      1.394      0.605-0.888
+ct-f       ct-e with the upper scan_en nets twice as wide       0.233      1.398      0.622-0.892
+ct-g       ct-e with the scan_en tree repaired in the ECO       0.214      1.393      0.606-0.888
+g-a        grade, as ct-a                                       0.289      1.831      0.681-1.053
+g-b        grade, as ct-d with a root buffer for the centre     0.256      1.708      0.737-1.046
            trunk and no SRAM branch on the centre or arms
-g-c        grade, as g-b with the scan_en reach                 0.256        1.708      0.737-1.046
-=========  ===================================================  ===========  =========  ===========
+g-c        grade, as g-b with the scan_en reach                 --         --         --
+=========  ===================================================  =========  =========  ===========
 
 A length bound on the trunks, the router's own way to lay nets first,
 left the guides byte for byte as they were (grt-1), so the router does not
@@ -127,7 +139,9 @@ and gives it a buffer of its own where no region buffer has room. Taps of
 2, chosen on placement estimates to slow a region, were the latest after
 routing. The ECO's functional round now sizes every core_clk tap again on
 extracted wires against the mean of all registers (ct-d, 44 of 124 taps),
-which leaves the insertion delay where it is.
+which leaves the insertion delay where it is. G-c was judged by the
+sign-off command's slack, electrical and clocks checks alone, and its clock
+figures were not taken.
 
 4. Test enable slew
 ===================
