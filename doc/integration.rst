@@ -605,9 +605,10 @@ extra design rules            the kit's extra decks are left out in the release
                               with no marker on the layouts of releases 1.1 and
                               1.3, of metal revision 1 on release 1.3 and of
                               the grade's release 1.5 layout, and on the chip
-                              and the grade of signoff-12. They have not run on
-                              the layouts of signoff-13, nor on metal revision 1
-                              of signoff-12 or signoff-13
+                              and the grade of signoff-12. A run on the three
+                              layouts of signoff-13 was stopped after 2 h 8 min,
+                              before it ended, and they have not run on metal
+                              revision 1 of signoff-12
 memories and pad cells        black boxes in DRC and LVS. The 687 Pad.fR
                               markers where a bond pad meets its pad cell are
                               not counted

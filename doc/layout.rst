@@ -1283,8 +1283,8 @@ n-well rules takes two to four hours on one thread. In a run of their own
 on a rebuild of the signoff-8 layout, all six ended with no marker, as did
 all six on the layout of metal revision 1 of that base (release record
 "Release 1.4 run", section 5). On the GDS of signoff-12 all six ended with
-no marker on the chip and on the grade. They have not run on the GDS of
-signoff-13.
+no marker on the chip and on the grade. A run of them on the GDS of
+signoff-13 was stopped after 2 h 8 min, before it ended.
 The fill is not read back into timing. The current density is static, from
 the mean power of the bench's workload run.
 

@@ -213,7 +213,9 @@ hold buffers                     1,665       1,372       1,160       707
 6. Not checked
 ==============
 
-The kit's extra rule decks did not run on the GDS of signoff-13. The clock
+The kit's extra rule decks did not finish on the GDS of signoff-13: a run
+of the chip, metal revision 1 and the grade side by side was stopped after
+2 h 8 min, before any of them had ended. The clock
 plan was not tried on a second placement, and the free map trials were
 judged on one placement each. The incremental routing of the held nets is
 the router's, and its quality was judged only by the guide lengths of one
